@@ -38,3 +38,8 @@ uncertainty_ns = [0.008, 0.035]
 [[goal]]
 figure = "bench_port_mreq_per_s"   # FIGURE port_mreq_per_s: one port issuing from a non-empty window
 min = 850
+
+# Outline at RTL freeze: the partition sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 13153

@@ -79,3 +79,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_sustained_mreq_per_s"   # FIGURE sustained_mreq_per_s: both lanes, four ports
 min = 1700
+
+# Outline at RTL freeze: the partitions at 54% utilization with the measured
+# channels and strip give a 420.672 x 382.080 um bounding box (L area 121,858 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 160731
