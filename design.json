@@ -66,6 +66,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=half_writes",
       "+test=port_rate",
       "+test=write_data",
       "+test=spacing",

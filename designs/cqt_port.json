@@ -67,6 +67,7 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload",
+      "+test=half_writes",
       "+test=port_rate",
       "+test=write_data",
       "+test=spacing",

@@ -5,11 +5,12 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and read only the requirements and the plan. Each row below is a case that
 failed under the plan as it stood, the fix now in the plan or in *Interface*,
 and the test or run that covers it. The eight findings of that review (R1 to
-R8) come first, then seven further cases fixed in the specification (C1 to
-C7).
+R8) come first, then further cases settled in the specification (C1 to C8).
 
-The testbench's eleven runs pass at both levels in the sign-off command's
-bench check, as listed in *Verification* (section Results). The partition's
+The testbench's first eleven runs pass at both levels in the sign-off command's
+bench check, as listed in *Verification* (section Results). The twelfth,
+``+test=half_writes`` for C8, has been run on its own in Verilator with the
+bench check's options, not yet through the sign-off command. The partition's
 flow has run through placement (``port-place-1`` to ``port-place-3``), the
 clock tree (``port-cts-1``) and detailed route (``port-route-1``), and the CI
 target check passes on the placed partition. The top has a floorplan
@@ -205,3 +206,25 @@ not been run, so the rows that need it stay planned.
        Counterexamples and the rules settled). The eleven
        runs of the bench pass with the rule, but none of them sets up this
        case.
+   * - C8
+     - Each request lane sends a write in every second header, as a copy
+       stream does. A lane's four data credits come back over a loop of 7
+       cycles (5 in the block and 2 in a registered home agent), so the data
+       lane carries 4 beats in 7 cycles, which is 2 writes. One header per
+       cycle needs at most 4 / (2 x 7) = 2/7 of the headers to be writes
+       (28.6%). At one half, each request lane carries 4 headers in 7 cycles
+       and the two lanes 971 M requests/s instead of 1,700.
+     - medium
+     - None in this release, because the RTL is frozen. The limit is kept
+       and stated in *Interface* (section Home-agent interface) and in
+       *Integration notes* (section Ready and credits). One header per cycle
+       with every second header a write would need seven data credits and
+       seven beat buffers on each lane.
+     - ``+test=half_writes`` passes, with
+       ``sustained_half_writes_mreq_per_s`` at 1134.4. The bench's home agent
+       sends in the cycle after the pulse, so its loop is 6 cycles, its
+       limit 1 write in 3, and its derived rate at one half 2 x 4/6 x 850 =
+       1,133 M requests/s. Each data lane carried 1,332 beats in the
+       2,000-cycle window. The 971 M requests/s of a registered home agent
+       is derived and was not measured. ``+test=workload`` still gives
+       1700.7 with one write in four.

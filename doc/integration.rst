@@ -89,6 +89,38 @@ credits and sends nothing.
      - ``ring_in_ready``
      - No credits. A word moves when valid and ready are both high.
 
+The data lanes limit the share of writes. A lane's four data credits carry
+four beats per loop and a write takes two, so the two lanes keep 1.7 G
+requests/s across the four ports only while at most 2 of every 7 headers on
+each lane are writes, for a home agent that sends on a data credit 2 cycles
+after its pulse. A home agent that sends in the next cycle shortens the loop
+from 7 to 6 cycles and may send 1 write in 3. Above that share the rate falls
+with it, as below, and the RTL of this release keeps the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Writes among each lane's headers
+     - M requests/s, sent 2 cycles after the pulse
+     - M requests/s, sent 1 cycle after the pulse
+   * - 1 in 4
+     - 1,700
+     - 1,700 (``+test=workload``: 1,700.7)
+   * - 2 in 7
+     - 1,700
+     - 1,700
+   * - 1 in 3
+     - 1,457
+     - 1,700
+   * - 1 in 2, as in a copy stream
+     - 971
+     - 1,133 (``+test=half_writes``: 1,134.4)
+
+The measured figures are from the testbench, whose home agent sends in the
+cycle after the pulse (Verilator 5.046, ``+period_ns=1.176``). The rest are
+derived from the loop and were not measured.
+
 A falling ``ha_ready`` cancels every write whose header and both beats have not
 all been accepted. The home agent drops the beats that it still owes for those
 writes, and after the new credit grant it resumes with a header on each request

@@ -64,6 +64,18 @@ data lane (each)              4               the beat is written to an SRAM or 
 Eight request credits cover the credit loop of the lane at full rate, so a
 home agent that always holds a header can send one per cycle on each lane.
 
+Four data credits do not cover the data lane's loop. A beat on
+``ha_wd<l>_*`` in cycle n returns its credit on ``ha_wd<l>_credit`` in cycle
+n+5 or later. A home agent that registers the credit and sends two cycles
+after its pulse therefore gets at most four beats in seven cycles, and one
+that sends in the next cycle gets four in six. A write takes two beats, so a
+request lane keeps one header per cycle only while at most two of every seven
+of its headers are writes (one in three for the faster home agent). Above
+that share the data lane sets the rate of its request lane. With every second
+header a write, each lane carries four headers in seven cycles (four in six),
+and the two lanes together 971 M requests/s (1,133 M). The block keeps this
+limit in this release.
+
 **Ready and credit grant.** ``ha_ready`` is low while the top's core logic is
 in reset, and rises in the cycle after the top's synchronized reset is
 released. While ``ha_ready`` is low the home agent holds no credits and sends

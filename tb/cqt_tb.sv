@@ -275,6 +275,7 @@ module cqt_tb;
   logic        traffic_on [2];
   int          send_permille = 1000;
   int          write_permille = 250;
+  logic        half_writes = 0;
   logic [15:0] ld_mask = 16'hffff;
   int          range_count = 1;
   int          range_lo [4];
@@ -1110,6 +1111,51 @@ module cqt_tb;
     check_status();
   endtask
 
+  // Sustained traffic with every second header a write. The data lanes set the
+  // rate here, so the figure is kept apart from sustained_mreq_per_s.
+  task automatic run_half_writes();
+    int first_stalls [2];
+    int first_data_stalls [2];
+    int first_beats [2];
+    int first_issued;
+    int first_sent;
+    int first_pending;
+    int start_cycle;
+    int window;
+    config_interleave();
+    config_classes(32'he4e4_e4e4, 32'h3939_3939);
+    ring_collect();
+    start();
+    traffic_mode = MODE_ROTATE;
+    half_writes = 1;
+    send_permille = 1000;
+    tap_permille = 20;
+    tap_devload_max = 1;
+    set_traffic(1);
+    cycles(300);
+    first_issued = issued_total;
+    first_sent = sent_count;
+    first_pending = pending_count;
+    first_stalls = credit_stalls;
+    first_data_stalls = data_stalls;
+    first_beats = owed_head;
+    start_cycle = int'(cycle);
+    cycles(2000);
+    window = int'(cycle) - start_cycle;
+    $display("FIGURE sustained_half_writes_mreq_per_s %.1f",
+             real'(issued_total - first_issued) * 1000.0 / (real'(window) * period_ns));
+    $display("half_writes: %0d headers sent and %0d issued in %0d cycles, %0d outstanding at the start and %0d at the end",
+             sent_count - first_sent, issued_total - first_issued, window, first_pending, pending_count);
+    $display("half_writes: data lanes carried %0d and %0d beats",
+             owed_head[0] - first_beats[0], owed_head[1] - first_beats[1]);
+    $display("half_writes: lanes waited for a request credit %0d and %0d cycles, for a data credit %0d and %0d",
+             credit_stalls[0] - first_stalls[0], credit_stalls[1] - first_stalls[1],
+             data_stalls[0] - first_data_stalls[0], data_stalls[1] - first_data_stalls[1]);
+    tap_permille = 0;
+    drain(2000);
+    check_status();
+  endtask
+
   // R1 and the write-data path
   task automatic run_write_data();
     logic [45:0] address;
@@ -1866,6 +1912,7 @@ module cqt_tb;
     power_on();
     case (test)
       "workload": run_workload();
+      "half_writes": run_half_writes();
       "port_rate": begin
         run_case("tests/cases/port_rate.hex");
         print_port_figure();
@@ -2165,9 +2212,11 @@ module cqt_tb;
         ld = 4'(ha_below(16));
       while (!ld_mask[ld]);
       write = ha_below(1000) < write_permille;
-    // a steady mix: every fourth header is a write, and the writes visit the ports in turn
+    // a steady mix: every fourth header is a write, or every second one with
+    // half_writes, and the writes visit the ports in turn
     if (traffic_mode == MODE_ROTATE)
-      write = lane_seq[lane] % 4 == (lane_seq[lane] / 4) % 4;
+      write = half_writes ? lane_seq[lane] % 2 == (lane_seq[lane] / 4) % 2
+                          : lane_seq[lane] % 4 == (lane_seq[lane] / 4) % 4;
       r = ha_below(range_count);
       address[45:22] = 24'(range_lo[r] + ha_below(range_hi[r] - range_lo[r]));
       address[21:0] = 22'(ha_bits());
