@@ -164,6 +164,11 @@ drawn from the seed. Every run starts with both resets together for at least
        2000-cycle window, and ``workload_start_ns`` and ``workload_end_ns``
        for the activity window.
      - Sustained rate; all checks
+   * - ``+test=half_writes``
+     - As ``workload``, with every second header on each lane a write.
+       Prints ``FIGURE sustained_half_writes_mreq_per_s`` over the same
+       window.
+     - The data lanes' write limit (*Design review*, C8); all checks
    * - ``+test=port_rate``
      - Four classes with weights 1, 3, 0 and 2 on port 0, one class with
        windows and spacing on port 1, two weights on port 2, all prefilled.
@@ -276,7 +281,7 @@ on the top" (Verilator 5.046, ``+period_ns=1.176``, so ``core_clk`` at 1.176 ns)
 
 The mutant figures come from ``signoff run ... --only mutants`` at each
 level, in the CI run of the commit that masks the outputs at power-up (the
-top's were 27 of 30 and 19 of 20 before it). The eleven runs pass at both levels, with the same cycles and figures:
+top's were 27 of 30 and 19 of 20 before it). The eleven runs pass at both levels, with the same cycles and figures. The twelfth, ``+test=half_writes``, was run on its own on the RTL in Verilator with the bench check's options (3702 cycles, ``FIGURE sustained_half_writes_mreq_per_s`` 1134.4, 1,332 beats on each data lane in the window) and has not yet been through the sign-off command:
 
 .. list-table::
    :header-rows: 1
