@@ -35,10 +35,17 @@ FLAT_TOP      ?= cqt_top
 FLAT_BLOCKS   ?= u_port0 u_port1 u_port2 u_port3
 FLAT_NETLISTS ?= $(TOP_SIGNOFF)/layout/final.v $(PORT_SIGNOFF)/layout/final.v
 FLAT_SDC      ?= func=constraints/cqt_top_func.sdc shift=constraints/cqt_top_shift.sdc
-FLAT_SRAMS    ?= fakeregfile_128x64 fakeram7_64x256
+FLAT_SRAMS    ?= fakeram7_64x256
+FLAT_REGFILES ?= fakeregfile_128x64
+
+# Macro clock pins that flat-clock must find, at the top and in each partition copy.
+# The top has eight single-clock SRAMs, and each partition eight register files with
+# rclk and wclk.
+FLAT_MACRO_PINS ?= top/sram=8 partition/regfile=16
 flat_env = CHECK_TOP=$(FLAT_TOP) CHECK_BLOCKS="$(FLAT_BLOCKS)" CHECK_NETLISTS="$(FLAT_NETLISTS)" \
   CHECK_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef CHECK_BLOCK_SPEF=$(PORT_SIGNOFF)/parasitics/$(2).spef \
-  CHECK_SDC="$(FLAT_SDC)" CHECK_SRAMS="$(FLAT_SRAMS)" CHECK_LIBS="$(call check_libs,$(2))" \
+  CHECK_SDC="$(FLAT_SDC)" CHECK_SRAMS="$(FLAT_SRAMS)" CHECK_REGFILES="$(FLAT_REGFILES)" \
+  CHECK_MACRO_PINS="$(FLAT_MACRO_PINS)" CHECK_LIBS="$(call check_libs,$(2))" \
   CHECK_MODE=$(1) CHECK_CORNER=$(2)
 
 # One sta session: $(1) script, $(2) mode, $(3) corner, $(4) output folder, $(5) summary.
@@ -86,7 +93,8 @@ BAD_OUT := $(CHECKS_OUT)/bad
 TINY := tests/cases/checks_flat
 tiny_settings = CHECK_TOP=tiny_top CHECK_BLOCKS="u_port0 u_port1" \
   CHECK_NETLISTS="$(TINY)/tiny_top.v $(TINY)/tiny_port.v" CHECK_SPEF=$(TINY)/tiny_top.spef \
-  CHECK_BLOCK_SPEF=$(TINY)/tiny_port.spef CHECK_SDC="func=$(TINY)/tiny_top.sdc shift=$(TINY)/tiny_top_shift.sdc"
+  CHECK_BLOCK_SPEF=$(TINY)/tiny_port.spef CHECK_SDC="func=$(TINY)/tiny_top.sdc shift=$(TINY)/tiny_top_shift.sdc" \
+  CHECK_MACRO_PINS="top/sram=1 partition/regfile=2"
 
 # $(1) case, $(2) pattern of the line that the failure must print, $(3) command
 define expect_fail
@@ -125,6 +133,10 @@ checks-bad-inputs: $(call seq_libs,SS)
 	  $(call tiny_sta,clock_late,CHECK_SPEF=$(TINY)/tiny_top_late_clock.spef,flat_clock)) \
 	$(call expect_fail,flat_clock late partition clock insertion,insertion [0-9.]+ ps at .* over 595,\
 	  $(call tiny_sta,clock_late,CHECK_SPEF=$(TINY)/tiny_top_late_clock.spef,flat_clock)) \
+	$(call expect_fail,flat_clock late register-file read clock,skew [0-9.]+ ps over 100. from .* to u_port[01]/queue_ram/rclk,\
+	  $(call tiny_sta,clock_late_rclk,CHECK_BLOCK_SPEF=$(TINY)/tiny_port_late_rclk.spef,flat_clock)) \
+	$(call expect_fail,flat_clock register files left out,0 of 2 register-file clock pins found in u_port0,\
+	  $(call tiny_sta,clock_no_regfile,CHECK_NETLISTS="$(TINY)/tiny_top.v $(TINY)/tiny_port_no_regfile.v",flat_clock)) \
 	$(call expect_pass,shares control,$(call tiny_shares,good)) \
 	$(call expect_fail,shares hold buffers at 12%,^FAIL  hold/cqt_port: 12.0%,$(call tiny_shares,bad)) \
 	$(call expect_fail,shares SLVT at 40%,^FAIL  slvt/cqt_port,$(call tiny_shares,bad)) \

@@ -1,4 +1,4 @@
-# Flat core_clk insertion and skew over every flop and SRAM clock pin of both levels, one corner per session
+# Flat core_clk insertion and skew over every flop, SRAM and register-file clock pin of both levels, one corner per session
 set ::load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
@@ -8,7 +8,7 @@ set insertion_limit 595.0
 
 set corner $::env(CHECK_CORNER)
 set out_dir $::env(CHECK_OUT)
-set sram_masters $::env(CHECK_SRAMS)
+set blocks $::env(CHECK_BLOCKS)
 set summary $out_dir/$corner.summary
 file mkdir $out_dir
 file delete $summary
@@ -35,6 +35,22 @@ proc clock_arrival {pin clock} {
 }
 
 if {[catch {
+  # macro kinds and expected clock pins
+  set macro_kinds [dict create]
+  foreach master $::env(CHECK_SRAMS) {
+    dict set macro_kinds $master sram
+  }
+  foreach master $::env(CHECK_REGFILES) {
+    dict set macro_kinds $master regfile
+  }
+  set expected [dict create top {sram 0 regfile 0} partition {sram 0 regfile 0}]
+  foreach item $::env(CHECK_MACRO_PINS) {
+    if {![regexp {^(top|partition)/(sram|regfile)=(\d+)$} $item -> level kind count]} {
+      error "cannot read '$item' in CHECK_MACRO_PINS"
+    }
+    dict set expected $level $kind $count
+  }
+
   load_flat func
   set_cmd_units -time ps
   set clock [sta::find_clock core_clk]
@@ -47,85 +63,146 @@ if {[catch {
   sta::worst_slack_cmd max
 
   # sinks
-  # all_registers gives only the read clock of a register file, so SRAM clock pins are
-  # taken from the macros themselves. Clock gates are no sinks.
-  set sinks {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $sram_masters} {
-      lappend sinks $pin flop
+  # all_registers returns a register file's rclk but not its wclk, so every clock pin of
+  # a memory macro is taken from its Liberty view, whether a clock reaches it or not.
+  # Clock gates are no sinks.
+  set memory_cells {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_memory]} {
+      lappend memory_cells [get_name $cell]
     }
   }
+  set sinks {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $memory_cells} {
+      lappend sinks [get_full_name $pin] $pin flop
+    }
+  }
+  set unclocked {}
   foreach instance [sta::network_leaf_instances] {
-    if {[[$instance cell] name] ni $sram_masters} {
+    set master [[$instance cell] name]
+    if {$master ni $memory_cells} {
       continue
     }
-    set pins [$instance pin_iterator]
-    while {[$pins has_next]} {
-      set pin [$pins next]
-      if {[sta::pin_direction $pin] eq "input" && [sta::is_clock $pin]} {
-        lappend sinks $pin sram
+    if {![dict exists $macro_kinds $master]} {
+      error "[get_full_name $instance] is a $master, which is in neither CHECK_SRAMS nor CHECK_REGFILES"
+    }
+    set ports [[$instance liberty_cell] liberty_port_iterator]
+    while {[$ports has_next]} {
+      set port [$ports next]
+      if {![get_property $port is_clock]} {
+        continue
+      }
+      set name [get_full_name $instance]/[get_name $port]
+      set pin [$instance find_pin [get_name $port]]
+      if {$pin eq "NULL"} {
+        lappend unclocked $name
+      } else {
+        lappend sinks $name $pin [dict get $macro_kinds $master]
       }
     }
-    $pins finish
+    $ports finish
   }
 
   # arrivals
   # The arrival of a sink is the midpoint of its early and late arrival, so that the
-  # 5% OCV derates of the timing checks do not count as tree skew.
+  # 5% OCV derates of the timing checks do not count as tree skew. Flops of ring_clk
+  # alone are left out, but a macro clock pin off core_clk is an error.
   set arrivals {}
-  set unclocked {}
-  set counts [dict create flop 0 sram 0]
-  foreach {pin kind} $sinks {
+  set other_clocks 0
+  foreach {name pin kind} $sinks {
     set clocks [lmap other [get_property $pin clocks] { get_name $other }]
-    if {![llength $clocks]} {
-      lappend unclocked [get_full_name $pin]
-      continue
-    }
     if {"core_clk" ni $clocks} {
+      if {$kind eq "flop" && [llength $clocks]} {
+        incr other_clocks
+      } else {
+        lappend unclocked $name
+      }
       continue
     }
     set times [clock_arrival $pin $clock]
     if {![llength $times]} {
-      lappend unclocked [get_full_name $pin]
+      lappend unclocked $name
       continue
     }
     lassign $times early late
-    set name [get_full_name $pin]
     set level [lindex [split $name /] 0]
-    if {$level ni $::env(CHECK_BLOCKS)} {
+    if {$level ni $blocks} {
       set level top
     }
     lappend arrivals [list [sta::time_sta_ui [expr {($early + $late) / 2}]] $name $level $kind]
-    dict incr counts $kind
   }
   if {[llength $unclocked]} {
-    error "[llength $unclocked] flop or SRAM clock pins without a propagated rising clock edge, first [lindex $unclocked 0]"
+    error "[llength $unclocked] flop or macro clock pins without a propagated rising edge of core_clk, first [lindex $unclocked 0]"
   }
-  if {![dict get $counts flop] || ![dict get $counts sram]} {
-    error "[dict get $counts flop] flop and [dict get $counts sram] SRAM clock pins on core_clk"
+  if {![llength $arrivals]} {
+    error "no clock pin on core_clk"
   }
 } message]} {
   write_summary $summary [list "FAIL flat_clock $corner: [lindex [split $message \n] 0]"]
   exit 1
 }
 
-# report
+# groups
 set arrivals [lsort -real -index 0 $arrivals]
 lassign [lindex $arrivals 0] earliest earliest_pin
 lassign [lindex $arrivals end] latest latest_pin
 set skew [expr {$latest - $earliest}]
-set report [open $out_dir/$corner.rpt w]
-puts $report "core_clk arrival at $corner, func mode, midpoint of early and late (ps)\n"
-puts $report [format "%-10s %-5s %6s %8s %8s %8s" level kind sinks min max spread]
-set groups {}
+set groups [dict create]
+set totals [dict create flop 0 sram 0 regfile 0]
 foreach arrival $arrivals {
-  dict lappend groups [lrange $arrival 2 3] [lindex $arrival 0]
+  lassign $arrival time name level kind
+  dict lappend groups [list $level $kind] $time
+  if {$level ne "top"} {
+    dict lappend groups [list partitions $kind] $time
+  }
+  dict incr totals $kind
 }
-foreach key [lsort [dict keys $groups]] {
-  set times [dict get $groups $key]
-  set low [tcl::mathfunc::min {*}$times]
-  set high [tcl::mathfunc::max {*}$times]
-  puts $report [format "%-10s %-5s %6d %8.1f %8.1f %8.1f" {*}$key [llength $times] $low $high [expr {$high - $low}]]
+
+# report
+# Every level must have flops and exactly its expected macro clock pins. The
+# partitions rows sum the copies and add no failure of their own.
+set labels {flop flops sram SRAMs regfile "register files"}
+set nouns {sram SRAM regfile register-file}
+set failures {}
+set report [open $out_dir/$corner.rpt w]
+puts $report "core_clk arrival at $corner, func mode, midpoint of early and late (ps)"
+puts $report "$other_clocks flop clock pins on other clocks only are left out.\n"
+puts $report [format "%-10s %-14s %6s %8s %8s %8s %8s" level sinks pins expected earliest latest spread]
+set levels [concat top $blocks [expr {[llength $blocks] ? "partitions" : ""}]]
+foreach level $levels {
+  foreach kind {flop sram regfile} {
+    set times {}
+    if {[dict exists $groups [list $level $kind]]} {
+      set times [dict get $groups [list $level $kind]]
+    }
+    set count [llength $times]
+    if {$kind eq "flop"} {
+      set want -
+      if {!$count && $level ne "partitions"} {
+        lappend failures "no flop clock pins of core_clk in $level"
+      }
+    } else {
+      set want [dict get $expected [expr {$level eq "top" ? "top" : "partition"}] $kind]
+      if {$level eq "partitions"} {
+        set want [expr {$want * [llength $blocks]}]
+      }
+      if {$count != $want && $level ne "partitions"} {
+        lappend failures "$count of $want [dict get $nouns $kind] clock pins found in $level"
+      }
+      if {!$count && !$want} {
+        continue
+      }
+    }
+    if {$count} {
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set figures [format "%8.1f %8.1f %8.1f" $low $high [expr {$high - $low}]]
+    } else {
+      set figures [format "%8s %8s %8s" - - -]
+    }
+    puts $report [format "%-10s %-14s %6d %8s %s" $level [dict get $labels $kind] $count $want $figures]
+  }
 }
 puts $report "\nearliest sinks"
 foreach arrival [lrange $arrivals 0 9] {
@@ -137,15 +214,14 @@ foreach arrival [lreverse [lrange $arrivals end-9 end]] {
 }
 close $report
 
-set failures {}
 if {$skew > $skew_limit} {
-  lappend failures [format "skew %.1f ps over %.0f" $skew $skew_limit]
+  lappend failures [format "skew %.1f ps over %.0f, from %s to %s" $skew $skew_limit $earliest_pin $latest_pin]
 }
 if {$latest > $insertion_limit} {
   lappend failures [format "insertion %.1f ps at %s over %.0f" $latest $latest_pin $insertion_limit]
 }
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-set line [format "%s flat_clock %s: %d flop and %d SRAM clock pins, insertion %.1f to %.1f ps, skew %.1f ps, latest %s, earliest %s" \
-  $verdict $corner [dict get $counts flop] [dict get $counts sram] $earliest $latest $skew $latest_pin $earliest_pin]
+set line [format "%s flat_clock %s: %d flop, %d SRAM and %d register-file clock pins, insertion %.1f to %.1f ps, skew %.1f ps, latest %s, earliest %s" \
+  $verdict $corner {*}[dict values $totals] $earliest $latest $skew $latest_pin $earliest_pin]
 write_summary $summary [concat [list $line] [lmap failure $failures { string cat "  " $failure }]]
 exit [expr {$verdict eq "FAIL"}]

@@ -450,7 +450,8 @@ Check                     What is measured                                    Li
                           FF, with the worst paths through the partition
                           copies' input pins and through their output pins
 ``flat-clock``            ``core_clk`` arrival in ``func`` from the port at   at most 595 ps
-                          every flop and SRAM clock pin of both levels
+                          every flop, SRAM and register-file clock pin of
+                          both levels
 ``flat-clock``            latest minus earliest of those arrivals             at most 100 ps
 ``shares``                ``hold*`` instances over the cell area, for the     under 10%
                           partition, the top, and four partitions with the
@@ -469,7 +470,11 @@ because the partition outline was sized for 54%.
 The clock arrival of a sink is the midpoint of its early and late arrival, so
 the 5% OCV derates do not count as skew. The SRAM clock pins are ``rclk`` and
 ``wclk`` of every ``fakeregfile_128x64`` and ``clk`` of every
-``fakeram7_64x256``. Clock gates are not sinks.
+``fakeram7_64x256``, taken from the clock pins of their Liberty views. Clock
+gates are not sinks. The report gives each level and kind of sink a row of
+its own (the top's flops and SRAMs, each partition copy's flops and register
+files), and the check fails unless it finds exactly 8 SRAM clock pins at the
+top and 16 register-file clock pins in each copy, all on ``core_clk``.
 
 A session fails when a file is missing, a module is left as a black box, a
 leaf has no Liberty view, a driver with loads has no or partial parasitics, a
@@ -504,6 +509,11 @@ shift mode with the kit's own SEQ Liberty       ``2 register clock pins without 
 20 kohm ahead of ``u_port1``'s clock            ``hold through the partition inputs -503.7
                                                 ps``, ``skew 698.3 ps over 100``,
                                                 ``insertion 789.4 ps ... over 595``
+6 kohm and 20 fF ahead of a register file's     ``skew 290.8 ps over 100, from
+``rclk`` (``gen_checks_flat_cases.py``)          u_port0/capture_reg/CLK to
+                                                u_port1/queue_ram/rclk``
+register file left out of the partition         ``0 of 2 register-file clock pins found in
+                                                u_port0``
 partition netlist left out                      ``Creating black box for u_port0``
 ``u_port1`` parasitics left out                 ``5 unannotated drivers``
 ``checks_shares_bad.json``                      a ``FAIL`` line each for 12% hold buffers,
