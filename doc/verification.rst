@@ -509,8 +509,8 @@ shift mode with the kit's own SEQ Liberty       ``2 register clock pins without 
 20 kohm ahead of ``u_port1``'s clock            ``hold through the partition inputs -503.7
                                                 ps``, ``skew 698.3 ps over 100``,
                                                 ``insertion 789.4 ps ... over 595``
-6 kohm and 20 fF ahead of a register file's     ``skew 290.8 ps over 100, from
-``rclk`` (``gen_checks_flat_cases.py``)          u_port0/capture_reg/CLK to
+6 kohm, 20 fF ahead of a register file's rclk   ``skew 290.8 ps over 100, from
+                                                u_port0/capture_reg/CLK to
                                                 u_port1/queue_ram/rclk``
 register file left out of the partition         ``0 of 2 register-file clock pins found in
                                                 u_port0``
