@@ -77,5 +77,9 @@ Picture
 -------
 
 ``runs/port-full-5.png`` is the final database from ``make pictures
-PICTURE_STAGE=final``: the eight register files along the west and east
-edges and the logic, filler and decap cells between them.
+PICTURE_STAGE=final PICTURE_KIND=clock``: the eight register files (cyan)
+in two columns along the west and east edges, the cell outlines without
+fill, decaps and taps, and the clock nets over them. The ``core_clk`` port
+net is red, from the pin at the middle of the north edge to the root
+buffer, the rest of its tree yellow and its leaf nets dim green. The
+``ring_clk`` tree (magenta) enters low on the west edge.
