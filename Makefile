@@ -13,6 +13,7 @@ include $(FLOW_DIR)/config.mk
 -include tests/tests.mk
 -include checks/checks.mk
 -include tests/scan/scan.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth place port-place top-place ci-flow views route final signoff pictures clean-flow FORCE
@@ -60,9 +61,10 @@ openroad_env = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
   MAX_LAYER=$(MAX_LAYER_$(1)) \
   CLOCK_BALANCE_PERCENTILE=$(CLOCK_BALANCE_PERCENTILE_$(1)) CLOCK_SRAM_LEAD_PS=$(CLOCK_SRAM_LEAD_PS_$(1)) \
   GLOBAL_ROUTE_ARGS="$(GLOBAL_ROUTE_ARGS_$(1))" ROUTE_SETUP_ARGS="$(ROUTE_SETUP_ARGS_$(1))" \
-  ROUTE_DESIGN_REPAIR=$(ROUTE_DESIGN_REPAIR_$(1)) GRT_SPARE_LAYER=$(GRT_SPARE_LAYER_$(1)) \
+  ROUTE_DESIGN_REPAIR=$(ROUTE_DESIGN_REPAIR_$(1)) GRT_SPARE_LAYER=$(GRT_SPARE_LAYER_$(1)) ROUTE_INCREMENTAL=$(ROUTE_INCREMENTAL_$(1)) \
   CTS_LATENCY_ARGS="$(CTS_LATENCY_ARGS_$(1))" DPL_ARGS="$(DPL_ARGS_$(1))" \
   PORT_BUFFERS_AT_PINS=$(PORT_BUFFERS_AT_PINS_$(1)) CTS_DESIGN_REPAIR=$(CTS_DESIGN_REPAIR_$(1)) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER_$(1)) CTS_BUFFERS="$(CTS_BUFFERS_$(1))" CLOCK_GATE_VT=$(CLOCK_GATE_VT_$(1)) \
+  CLOCK_BLOCK_ADVANCE_PS=$(CLOCK_BLOCK_ADVANCE_PS_$(1)) CLOCK_LEAF_SPAN_UM=$(CLOCK_LEAF_SPAN_UM_$(1)) STATIC_INPUTS="$(STATIC_INPUTS_$(1))" \
   PORT_LATENCY_FILE=$(PORT_VIEWS)/cqt_port_latency.txt
 define openroad_stage
 @mkdir -p $(BUILD)/$(1)/logs
@@ -96,7 +98,8 @@ $(BUILD)/%/floorplan.md5: $(BUILD)/%/synth.v FORCE
 	$(call stamp,$< $(BUILD)/$*/sync_flops.txt $(call sdc_of,$*) $(COMMON_TCL) \
 	  $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl pins.tcl floorplan_$*.tcl pdn_$*.tcl pins_$*.tcl) \
 	  $(if $(filter cqt_top,$*),$(VIEW_FILES)), \
-	  $(SYNTH_VT) $(AREA_GROWTH) $(PORT_UTILIZATION) $(PORT_MACRO_HALO) $(TOP_MACRO_HALO) $(TAP_DISTANCE))
+	  $(SYNTH_VT) $(AREA_GROWTH) $(PORT_UTILIZATION) $(PORT_MACRO_HALO) $(TOP_MACRO_HALO) $(TAP_DISTANCE) \
+	  $(if $(filter cqt_top,$*),$(CLOCK_ISLAND_PITCH)))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.md5
 	$(call openroad_stage,$*,floorplan,slow)
@@ -120,14 +123,15 @@ $(BUILD)/%/cts.md5: $(BUILD)/%/placed.odb FORCE
 	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(addprefix $(FLOW_DIR)/,cts.tcl scan.tcl clock_balance.tcl) \
 	  $(if $(filter cqt_top,$*),$(PORT_VIEWS)/cqt_port_latency.txt), \
 	  $(SRAM_MASTERS) $(CTS_ROOT_BUFFER_$*) $(CTS_BUFFERS_$*) $(CTS_LATENCY_ARGS_$*) $(REPAIR_VT) $(HOLD_MARGIN_PS) $(CLOCK_DELAY_BUFFER) \
-	  $(CLOCK_DELAY_PS) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_BALANCE_PERCENTILE_$*) $(CLOCK_TRUNK_SPACING) $(CLOCK_SRAM_LEAD_PS_$*) $(DPL_ARGS_$*) $(CLOCK_GATE_VT_$*) $(CLOCK_PORT_BUFFER) $(CTS_DESIGN_REPAIR_$*))
+	  $(CLOCK_DELAY_PS) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_BALANCE_PERCENTILE_$*) $(CLOCK_TRUNK_SPACING) $(CLOCK_SRAM_LEAD_PS_$*) $(DPL_ARGS_$*) $(CLOCK_GATE_VT_$*) $(CLOCK_PORT_BUFFER) $(CTS_DESIGN_REPAIR_$*) \
+	  $(CLOCK_BLOCK_ADVANCE_PS_$*) $(CLOCK_LEAF_SPAN_UM_$*) $(STATIC_INPUTS_$*) $(STATIC_INPUT_BUFFER))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
 	$(call openroad_stage,$*,cts,slow fast)
 
 # Routing
 $(BUILD)/%/route.md5: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/route.tcl,$(MAX_LAYER_$*) $(REPAIR_VT) $(ROUTE_HOLD_MARGIN_PS_$*) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_ARGS_$*) $(ROUTE_SETUP_ARGS_$*) $(ROUTE_DESIGN_REPAIR_$*) $(DPL_ARGS_$*) $(GRT_SPARE_LAYER_$*))
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/route.tcl,$(MAX_LAYER_$*) $(REPAIR_VT) $(ROUTE_HOLD_MARGIN_PS_$*) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_ARGS_$*) $(ROUTE_SETUP_ARGS_$*) $(ROUTE_DESIGN_REPAIR_$*) $(DPL_ARGS_$*) $(GRT_SPARE_LAYER_$*) $(ROUTE_INCREMENTAL_$*))
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/route.md5
 	$(call openroad_stage,$*,route,slow fast,HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS_$*))
@@ -203,13 +207,18 @@ clean-flow:
 FORCE:
 
 # Pictures of a stage for the run records: make pictures PICTURE_STAGE=placed
+# PICTURE_KIND=clock draws the clock tree over the placement and the SRAMs.
 PICTURE_STAGE ?= placed
+PICTURE_KIND  ?= layout
 picture_resolution_cqt_port := 0.25
 picture_resolution_cqt_top  := 0.5
+picture_resolution_cqt_port_clock := 0.15
+# Net highlights exist only in the GUI, so the clock kind starts it (offscreen).
+picture_options_clock := -gui
 define picture
-@env $(call openroad_env,$(1),picture,slow) PICTURE_STAGE=$(PICTURE_STAGE) \
-  PICTURE_RESOLUTION=$(picture_resolution_$(1)) QT_QPA_PLATFORM=offscreen \
-  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+@env $(call openroad_env,$(1),picture,slow) PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_KIND=$(PICTURE_KIND) \
+  PICTURE_RESOLUTION=$(or $(picture_resolution_$(1)_$(PICTURE_KIND)),$(picture_resolution_$(1))) QT_QPA_PLATFORM=offscreen \
+  $(OPENROAD) -no_init -no_splash $(picture_options_$(PICTURE_KIND)) -exit $(FLOW_DIR)/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
   || { tail -5 $(BUILD)/$(1)/logs/picture.log; exit 1; }
 
 endef

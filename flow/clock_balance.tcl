@@ -162,6 +162,16 @@ proc delay_leaf {net sinks count} {
   }
 }
 
+proc leaf_has_block {sinks} {
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ni $::env(SRAM_MASTERS)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Mean arrival over a list of sinks, or "" if none is timed
 proc sinks_mean {sinks offsets} {
   set values {}
@@ -237,14 +247,23 @@ proc balance_clock {clock offsets tolerance rounds} {
     }
 
     # The target is set once: leaves that reach it crowd the top of the
-    # spread, so a percentile taken again would climb every round.
+    # spread, so a percentile taken again would climb every round. A
+    # partition pin can only be delayed, so the target also reaches the
+    # latest partition, which aims CLOCK_BLOCK_ADVANCE_PS before the rest.
     if {$round == 1} {
       set sorted [lsort -real $all]
       set target [lindex $sorted [expr {int([llength $sorted] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]]
+      set advance $::env(CLOCK_BLOCK_ADVANCE_PS)
+      foreach item $means {
+        lassign $item net mean sinks
+        if {[leaf_has_block $sinks]} {
+          set target [expr {max($target, $mean + $advance)}]
+        }
+      }
     }
     set all [lsort -real $all]
-    puts [format "Clock balance: %s round %d, leaves %.1f to %.1f ps, target %.1f ps, buffer %.1f ps" \
-      $clock $round [lindex $all 0] [lindex $all end] $target $step]
+    puts [format "Clock balance: %s round %d, leaves %.1f to %.1f ps, target %.1f ps, partitions %.1f ps, buffer %.1f ps" \
+      $clock $round [lindex $all 0] [lindex $all end] $target [expr {$target - $advance}] $step]
 
     # A move must bring the leaf nearer the target, and a leaf that gave a
     # buffer back is left alone, so that no leaf swings between two states.
@@ -256,12 +275,13 @@ proc balance_clock {clock offsets tolerance rounds} {
       if {[dict exists $settled $key]} {
         continue
       }
-      set count [expr {min(4, int(round(($target - $mean) / $step)))}]
-      if {$mean < $target - $tolerance && $count >= 1} {
+      set aim [expr {[leaf_has_block $sinks] ? $target - $advance : $target}]
+      set count [expr {min(4, int(round(($aim - $mean) / $step)))}]
+      if {$mean < $aim - $tolerance && $count >= 1} {
         delay_leaf $net $sinks $count
         lappend delayed [list $sinks $mean $count]
         incr moved
-      } elseif {$mean > $target + max($tolerance, $step / 2.0) && [undelay_leaf $net $sinks]} {
+      } elseif {$mean > $aim + max($tolerance, $step / 2.0) && [undelay_leaf $net $sinks]} {
         dict set settled $key 1
         incr moved
       }
@@ -271,7 +291,13 @@ proc balance_clock {clock offsets tolerance rounds} {
     }
   }
 
-  # Leaves still late, for the record
+  # Partition pins and the leaves still late, for the record
+  foreach item $means {
+    lassign $item net mean sinks
+    if {[leaf_has_block $sinks]} {
+      puts [format "Clock balance: partition leaf %s at %.1f ps" $net $mean]
+    }
+  }
   foreach item [lrange [lsort -real -decreasing -index 1 $means] 0 4] {
     lassign $item net mean
     if {$mean > $target + $tolerance} {
@@ -280,36 +306,161 @@ proc balance_clock {clock offsets tolerance rounds} {
   }
 }
 
-# Repeated trunk from a clock port to a partition's clock pin, one buffer
-# every spacing along the port's row, then up or down to the pin
-proc clock_trunk {port iterm spacing} {
+# Leaves whose sinks spread wider than CLOCK_LEAF_SPAN_UM (half perimeter)
+# get one buffer per group of sinks, placed among them. The tree builder
+# clusters by count, and behind a clock gate the sinks of one leaf can lie
+# far apart: the home-agent ingress entry clocks hung 3 to 8 registers over
+# up to 46 x 80 um on one buffer, 149 ps of clock-pin slew at TT
+# (top-signoff-2). The groups come from halving the spread (fanout.tcl).
+# A leaf buffer is cloned, one copy at each group's centre on the same
+# input, so that the sinks keep their depth in the tree; a leaf driven
+# straight from a clock gate gets a buffer for each group instead.
+proc split_spread_leaves {clock span_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+  set split 0
+  set added 0
+  dict for {name sinks} [clock_leaves $clock] {
+    if {[leaf_has_block $sinks]} {
+      continue
+    }
+    set loads {}
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$spread <= $span_um * $dbu} {
+      continue
+    }
+    set groups [list $loads]
+    while 1 {
+      set wide {}
+      set next {}
+      foreach group $groups {
+        set gx [lmap load $group {lindex $load 0}]
+        set gy [lmap load $group {lindex $load 1}]
+        set width [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]}]
+        set height [expr {[tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+        if {$width + $height > $span_um * $dbu && [llength $group] > 1} {
+          set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $group]
+          set half [expr {[llength $sorted] / 2}]
+          lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+          lappend wide 1
+        } else {
+          lappend next $group
+        }
+      }
+      set groups $next
+      if {![llength $wide]} {
+        break
+      }
+    }
+    set net [$block findNet $name]
+    set driver [clock_driver $net]
+    set feed $net
+    set group_master $master
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $sinks $iterm] < 0} {
+        incr others
+      }
+    }
+    if {$driver ne "" && [is_clock_buffer [$driver getInst]] && !$others && ![llength [$net getBTerms]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+      set group_master [[$driver getInst] getMaster]
+    }
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set buffer_name "clock_group_[incr ::clock_group_count]"
+      set buffer [odb::dbInst_create $block $group_master $buffer_name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${buffer_name}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $output
+      foreach load $group {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $output
+      }
+      incr added
+    }
+    # A cloned buffer left without loads goes
+    if {$feed ne $net} {
+      set buffer [$driver getInst]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    incr split
+  }
+  puts "Clock tree: $clock, $split leaves wider than $span_um um split with $added buffers"
+}
+
+# Repeated trunk from a clock port to a partition's clock pin. It runs from
+# the port to the trunk row (the strip above the partitions), along the row
+# with one buffer every spacing, and to the pin. A pin on the partition's
+# north edge gets its last buffer just above it. A pin on a side edge lies
+# in a channel that is closed to placement except for the clock islands
+# that the floorplan left open (block property clock_islands): the trunk
+# takes one buffer in each island on its way down, the last one beside the
+# pin, so that no trunk net runs more than an island pitch down a channel.
+proc clock_trunk {port iterm spacing row_y} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]
-  set bterm [$block findBTerm $port]
-  set source [$bterm getNet]
-  set from [$bterm getBBox]
-  set x0 [$from xMin]
-  set y0 [$from yMin]
+  set from [[$block findBTerm $port] getBBox]
   set pin [$iterm getBBox]
-  set x1 [$pin xMin]
-  set y1 [$pin yMin]
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / double($spacing * $dbu))))}]
-  set net $source
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {$length * $i / double($count + 1)}]
-    set run [expr {abs($x1 - $x0)}]
-    if {$along <= $run} {
-      set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $along)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run))}]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+
+  # Islands in the channel beside the pin, from the row down
+  set islands {}
+  set property [odb::dbStringProperty_find $block clock_islands]
+  if {$property ne "NULL"} {
+    foreach box [$property getValue] {
+      lassign $box x0 y0 x1 y1
+      if {$x0 - $dbu <= $pin_x && $pin_x <= $x1 + $dbu && min($y0, $pin_y) < $row_y} {
+        lappend islands [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
     }
+  }
+  set islands [lsort -integer -decreasing -index 1 $islands]
+
+  # Corner points of the path and the buffers along it
+  set entry_x [expr {[llength $islands] ? [lindex $islands 0 0] : $pin_x}]
+  set points [list [list [$from xMin] [$from yMin]] [list [$from xMin] $row_y] [list $entry_x $row_y]]
+  set places {}
+  set carried 0.0
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start x0 y0
+    lassign $end x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set along [expr {$spacing * $dbu - $carried}]
+    while {$along < $length} {
+      set fraction [expr {$along / double($length)}]
+      lappend places [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+      set along [expr {$along + $spacing * $dbu}]
+    }
+    set carried [expr {$length - ($along - $spacing * $dbu)}]
+  }
+  if {[llength $islands]} {
+    lappend places {*}$islands
+  } else {
+    set top [[[$iterm getInst] getBBox] yMax]
+    lappend places [list $pin_x [expr {$pin_y >= $top - $dbu ? $top + 2 * $dbu : $pin_y}]]
+  }
+
+  set net [[$block findBTerm $port] getNet]
+  foreach place $places {
     set name "clock_trunk_[incr ::clock_trunk_count]"
     set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
@@ -318,5 +469,5 @@ proc clock_trunk {port iterm spacing} {
     set net $output
   }
   $iterm connect $net
-  return $count
+  return [llength $places]
 }

@@ -106,6 +106,26 @@ CLOCK_BALANCE_PERCENTILE_cqt_top  := 95
 CLOCK_SRAM_LEAD_PS_cqt_port :=
 CLOCK_SRAM_LEAD_PS_cqt_top  := 40
 export CLOCK_DELAY_BUFFER CLOCK_DELAY_PS CLOCK_BALANCE_TOLERANCE_PS CLOCK_TRUNK_SPACING
+# The partitions' mean register arrival aims this much before the top's
+# target on placement estimates. In top-full-6 the estimates put the
+# partitions on the top's mean (513 to 524 ps against 521 ps), and the
+# routed design brought the top's registers 62 ps earlier and the
+# partitions' 20 to 32 ps earlier, so the partitions came up to 35 ps after
+# the top's latest register (flat skew 108.0 ps at SS).
+CLOCK_BLOCK_ADVANCE_PS_cqt_port := 0
+CLOCK_BLOCK_ADVANCE_PS_cqt_top  := 35
+# Leaf span limit (half perimeter of a leaf's sinks) and the island pitch
+# down the channels, for the 60 ps clock-pin slew at TT
+CLOCK_LEAF_SPAN_UM_cqt_port :=
+CLOCK_LEAF_SPAN_UM_cqt_top  := 40
+CLOCK_ISLAND_PITCH          := 40
+export CLOCK_ISLAND_PITCH
+# Static inputs, with the constraints' case value, buffered at their pins and
+# repaired without their case analysis in the clock stage (top only)
+STATIC_INPUTS_cqt_port :=
+STATIC_INPUTS_cqt_top  := test_mode=0
+STATIC_INPUT_BUFFER    := BUFx4f_ASAP7_75t_L
+export STATIC_INPUT_BUFFER
 
 # Routing
 # The top's global route ran over 20 minutes in its congestion passes with
@@ -114,15 +134,17 @@ export CLOCK_DELAY_BUFFER CLOCK_DELAY_PS CLOCK_BALANCE_TOLERANCE_PS CLOCK_TRUNK_
 MAX_LAYER_cqt_port := M6
 MAX_LAYER_cqt_top  := M7
 # The layer above the top one, given to the global router with no capacity,
-# so that it sees the top layer as open over a block (flow/route.tcl). Off at
-# both levels: at the top it opened M7 over the partitions, but clock nets
-# of the north-west quarter then took long detours in the global route (a
-# write-data buffer leaf at 181.7 ps at FF), the hold repair met 1,971
-# endpoints down to -145.4 ps, and the stage read -540.5 ps setup and
-# -113.8 ps hold after its repairs (top-full-5, stopped before detailed
-# routing).
+# so that it sees the top layer as open over a block (flow/route.tcl). At
+# the top the first trial (top-full-5) met hold trouble because the clock
+# nets of the north-west quarter took long detours; a trial on the current
+# floorplan (top-full-6) met setup after the ECO and missed hold by 64.1 ps,
+# since the hold repair ran on one global route and the detailed router
+# followed a second one. The top now keeps the route it repaired on
+# (ROUTE_INCREMENTAL).
 GRT_SPARE_LAYER_cqt_port :=
-GRT_SPARE_LAYER_cqt_top  :=
+GRT_SPARE_LAYER_cqt_top  := M8
+ROUTE_INCREMENTAL_cqt_port := 0
+ROUTE_INCREMENTAL_cqt_top  := 1
 # Legalizer search range. The top's side margins and channels are closed to
 # placement, so a repeater that the resizer drops on a partition's middle
 # has its nearest site some 73 um away, beyond the default search.

@@ -154,9 +154,20 @@ set_parasitics
 estimate_parasitics -placement
 detailed_placement {*}$::env(DPL_ARGS)
 
+# Spread leaves
+if {$::env(CLOCK_LEAF_SPAN_UM) ne ""} {
+  foreach clock {core_clk ring_clk} {
+    split_spread_leaves $clock $::env(CLOCK_LEAF_SPAN_UM)
+  }
+  detailed_placement {*}$::env(DPL_ARGS)
+  estimate_parasitics -placement
+}
+
 # Partition trunks and leaf balance
 # A partition pin counts with the mean insertion that the partition's slow
-# view was measured with, so its registers line up with the top's.
+# view was measured with, so its registers line up with the top's. The
+# trunks run along the strip, at the height of the core_clk port, and the
+# clock islands in the channels open for their buffers.
 set offsets [dict create]
 if {[llength $partition_clocks]} {
   set channel [open $::env(PORT_LATENCY_FILE)]
@@ -165,9 +176,26 @@ if {[llength $partition_clocks]} {
   }
   close $channel
 }
+set islands [odb::dbStringProperty_find $block clock_islands]
+if {$islands ne "NULL"} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach island [$islands getValue] {
+      lassign $island x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbBlockage_destroy $blockage
+        break
+      }
+    }
+  }
+}
+if {[llength $partition_clocks]} {
+  set port_box [[$block findBTerm core_clk] getBBox]
+  set trunk_row [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+}
 foreach entry $partition_clocks {
   lassign $entry iterm clock
-  clock_trunk $clock $iterm $::env(CLOCK_TRUNK_SPACING)
+  clock_trunk $clock $iterm $::env(CLOCK_TRUNK_SPACING) $trunk_row
 }
 
 # A clock port with trunks drives the tree's root and each trunk's first
@@ -222,7 +250,35 @@ estimate_parasitics -placement
 if {$::env(CTS_DESIGN_REPAIR)} {
   set_max_fanout 24 [current_design]
   set_max_transition 250 [current_design]
+
+  # A static input under case analysis carries no transition in the flow's
+  # timing, so the resizer leaves its net alone; the sign-off's slew check
+  # still counts it (test_mode, 1.027 ns on five cells in top-signoff-2).
+  # Such a port (STATIC_INPUTS, name=value) gets a buffer at its pin, and its
+  # net is repaired with the case analysis lifted.
+  foreach entry $::env(STATIC_INPUTS) {
+    lassign [split $entry =] name value
+    set bterm [$block findBTerm $name]
+    set input [$bterm getNet]
+    set pin [$bterm getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(STATIC_INPUT_BUFFER)] "${name}_buffer"]
+    $buffer setLocation [expr {max([$pin xMin], [[$block getCoreArea] xMin])}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_buffered"]
+    foreach iterm [$input getITerms] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    unset_case_analysis [get_ports $name]
+  }
+  estimate_parasitics -placement
   repair_design
+  foreach entry $::env(STATIC_INPUTS) {
+    lassign [split $entry =] name value
+    set_case_analysis $value [get_ports $name]
+  }
   detailed_placement {*}$::env(DPL_ARGS)
   estimate_parasitics -placement
 }

@@ -135,15 +135,89 @@ set row_origin [[$first_row getBBox] yMin]
 set row_height [[$first_row getSite] getHeight]
 set closed_y0 [expr {$row_origin + int(floor(($partition_y * $dbu - $row_origin) / $row_height)) * $row_height}]
 set closed_y1 [expr {$row_origin + int(ceil(($partition_top * $dbu - $row_origin) / $row_height)) * $row_height}]
+
+# Clock islands
+# A partition clock pin on a side edge is reached only down its channel, and
+# the trunk's last net there ran 115 um unbuffered (267 ps of slew at TT in
+# top-signoff-2). Each such channel keeps a few rows open as islands for the
+# trunk's buffers: one beside the pin and others every CLOCK_ISLAND_PITCH up
+# to the strip. The islands stay blocked to the placer; the clock stage
+# opens them (block property clock_islands).
+set island_rows 4
+set island_pitch [expr {$::env(CLOCK_ISLAND_PITCH) * $dbu}]
+set island_height [expr {$island_rows * $row_height}]
+set islands {}
+foreach inst $partitions {
+  set box [$inst getBBox]
+  foreach clock {core_clk ring_clk} {
+    set pin [[$inst findITerm $clock] getBBox]
+    if {[$pin xMin] > [$box xMin] && [$pin xMax] < [$box xMax]} {
+      continue
+    }
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach span $closed {
+      lassign $span x0 x1
+      set x0 [expr {int(round($x0 * $dbu))}]
+      set x1 [expr {int(round($x1 * $dbu))}]
+      if {$pin_x < $x0 - $dbu || $pin_x > $x1 + $dbu} {
+        continue
+      }
+      set count [expr {int(ceil(($closed_y1 - $pin_y) / double($island_pitch)))}]
+      for {set i 0} {$i < $count} {incr i} {
+        set centre [expr {$pin_y + $i * ($closed_y1 - $pin_y) / double($count)}]
+        set y0 [expr {$row_origin + int(round(($centre - $island_height / 2.0 - $row_origin) / $row_height)) * $row_height}]
+        lappend islands [list $x0 $y0 $x1 [expr {$y0 + $island_height}]]
+      }
+    }
+  }
+}
+odb::dbStringProperty_create $block clock_islands $islands
+
+# Closed spans, cut around the islands
 set spans {}
 foreach span $closed {
   lassign $span x0 x1
-  set box [list [expr {int(round($x0 * $dbu))}] $closed_y0 [expr {int(round($x1 * $dbu))}] $closed_y1]
-  puts [format "Top: placement closed from (%.3f, %.3f) to (%.3f, %.3f)" $x0 [expr {$closed_y0 / double($dbu)}] \
-    $x1 [expr {$closed_y1 / double($dbu)}]]
-  odb::dbBlockage_create [ord::get_db_block] {*}$box
-  lappend spans $box
+  set x0 [expr {int(round($x0 * $dbu))}]
+  set x1 [expr {int(round($x1 * $dbu))}]
+  set cuts {}
+  foreach island $islands {
+    if {[lindex $island 0] == $x0 && [lindex $island 2] == $x1} {
+      lappend cuts [list [lindex $island 1] [lindex $island 3]]
+    }
+  }
+  set y0 $closed_y0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lappend spans [list $x0 $y0 $x1 [lindex $cut 0]]
+    set y0 [lindex $cut 1]
+  }
+  lappend spans [list $x0 $y0 $x1 $closed_y1]
 }
+# An island's blockage leaves out the end caps of its rows, which would
+# otherwise fail the placement check.
+set island_blockages {}
+foreach island $islands {
+  lassign $island x0 y0 x1 y1
+  set left $x0
+  set right $x1
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[inside $box $island]} {
+      if {[$box xMax] - $x0 < $x1 - [$box xMin]} {
+        set left [expr {max($left, [$box xMax])}]
+      } else {
+        set right [expr {min($right, [$box xMin])}]
+      }
+    }
+  }
+  lappend island_blockages [list $left $y0 $right $y1]
+}
+foreach box [concat $spans $island_blockages] {
+  puts [format "Top: placement closed from (%.3f, %.3f) to (%.3f, %.3f)" \
+    {*}[lmap value $box {expr {$value / double($dbu)}}]]
+  odb::dbBlockage_create $block {*}$box
+}
+puts "Top: [llength $islands] clock islands in the channels"
 set removed_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(TAP_CELL)} {

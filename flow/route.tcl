@@ -8,15 +8,15 @@ unset_dont_use [get_lib_cells */HB*]
 
 # Layers
 # Clocks take M4 and above, where the tree's wires were estimated.
-# The global router gives no capacity over a block on the top routing layer
-# when the layer below is the block's obstruction (it counts the layer as
-# closed above and below). At the top that closed M7 over the partitions,
-# so every net from the north half to the south margin went down a channel,
-# and with the channels closed on M2 to M5 the global route overflowed on
-# 169,681 edges. There the global router gets the layer above as well
-# (GRT_SPARE_LAYER), with no capacity, and the detailed router stops at the
-# top routing layer; 256 write-data nets alone then crossed the partitions
-# on M7, and went down the channels on M3 without it.
+# The global router closes M7 over a partition when M7 is its top layer.
+# Its resource table gives M7 2,959,236 track-edges at the top without the
+# partitions and 1,669,595 with them; an abstract without the M6
+# obstruction gives all of M7 back, so the router takes the M6 obstruction
+# as closing M7 too. With the layer above given to it at no capacity
+# (GRT_SPARE_LAYER), M7 reads 2,222,041, so 552,446 of the 1,289,641 over
+# the partitions are open, and nets from the north half cross the
+# partitions on M7 instead of running down the channels to the south
+# margin. The detailed router stops at the top routing layer.
 set top_layer $::env(MAX_LAYER)
 set spare_layer $::env(GRT_SPARE_LAYER)
 if {$spare_layer ne ""} {
@@ -31,9 +31,6 @@ if {$spare_layer ne ""} {
 }
 
 # Global route and repair on its parasitics
-# The repair's cells are routed by a second global route from scratch. The
-# incremental route stopped with GRT-0228 (an edge usage of 65517, an
-# underflow) during hold repair on the partition.
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(ROUTE_SETUP_ARGS)
@@ -47,10 +44,36 @@ if {$::env(ROUTE_DESIGN_REPAIR)} {
   repair_design -slew_margin 10 -cap_margin 10
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
-detailed_placement {*}$::env(DPL_ARGS)
-check_placement -verbose
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route_congestion_final.rpt
-estimate_parasitics -global_routing
+
+# Legalize the repair's cells and route their nets
+# The partition routes everything again from scratch, because its
+# incremental route stopped with GRT-0228 (an edge usage of 65517, an
+# underflow) during hold repair. The top keeps the route it repaired on and
+# routes only the changed nets (ROUTE_INCREMENTAL): a second route from
+# scratch read 85.4 ps of hold where the repair had left 10 ps, once the
+# global router had M7 over the partitions (top-full-6), so the hold repair
+# is checked once more on the kept route.
+if {$::env(ROUTE_INCREMENTAL)} {
+  global_route -start_incremental
+  detailed_placement {*}$::env(DPL_ARGS)
+  check_placement -verbose
+  global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route_congestion_final.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 1
+  if {[sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20
+    global_route -start_incremental
+    detailed_placement {*}$::env(DPL_ARGS)
+    check_placement -verbose
+    global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route_congestion_final.rpt
+    estimate_parasitics -global_routing
+  }
+} else {
+  detailed_placement {*}$::env(DPL_ARGS)
+  check_placement -verbose
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route_congestion_final.rpt
+  estimate_parasitics -global_routing
+}
 report_metrics global_route
 
 # Decaps and fill ahead of detailed routing
