@@ -279,14 +279,22 @@ Sizes
 Item                              Plan
 ================================  ===============================================
 partition cells                   23,000 (estimate), limit 46,000
-top cells, own                    16,000 (estimate), limit 32,000
-cells in all                      108,000 (estimate)
+top cells, own                    30,717 synthesized (run ``synth-1``), limit
+                                  32,000; planned at 16,000
+cells in all                      123,129 synthesized (4 x 23,103 + 30,717)
 ``LOOKAHEAD_DEPTH``               3, accepted 2 to 4
 window flops at depth 3           4 classes x 3 x 128 = 1,536, with valid bits
 partition memories                8 ``fakeregfile_128x64`` (two per class)
 top memories                      8 ``fakeram7_64x256`` (two per port)
 memories in all                   32 register files and 8 SRAMs
 ================================  ===============================================
+
+The top's 30,717 synthesized cells (two tie cells aside) are 11,478 flops,
+7,376 inverters, 1,512 buffers, 56 clock gates and 10,295 other gates. Most
+of the flops hold data: the write-data buffers 3,436, the data-lane ingress
+2,239, the home-agent request FIFOs 2,230 and the forwarding headers to the
+partitions 1,024. That is 1.9 times the planned 16,000 and under the
+ceiling.
 
 ``LOOKAHEAD_DEPTH`` sets the size more than any other parameter. Each step of
 depth adds one 128-bit entry to every class's window (512 flops in all) and
