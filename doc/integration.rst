@@ -155,18 +155,29 @@ Power
 -----
 
 The block's top supply layer is M9, and its M8 and M9 mesh covers the whole
-outline. It must be fed from the parent grid at a regular array of points on
-M9. The block's M9 straps alternate VDD and VSS every 20 um, VDD at
-x = 20 + 40i um and VSS at x = 40 + 40i um, from the block's origin. The parent
-feeds every strap at y = 20 + 40j um wherever that point lies inside the
-outline, which is about 65 points for each net.
+outline. M9 runs north-south in groups of three 2 um straps, 5 um apart: VDD
+centred on x = 20 + 40i um and VSS on x = 40 + 40i um from the block's
+origin, each with a strap of its own rail 5 um to either side. M8 runs
+east-west, 2 um straps at a 6 um pitch. The parent die feeds the block
+through bumps at y = 20 + 40j um on the centre strap of each group: 70 for
+VDD (x up to 380 um south of the notch's edge and up to 180 um north of it)
+and 61 for VSS (up to 360 and 160 um).
 
-The static IR drop inside the block is at most 3% of the supply on each rail,
-2% in the top and 1% in the partitions. The parent's own drop to the feed
-points is not part of it. The macros are counted at 3 mW for each of the 32
-register files and 4 mW for each of the 8 write-data SRAMs. The block's total
-power will come from the sustained workload's activity on the final netlist,
-which has not been run yet.
+=========================  ==================================================
+Assumption of the parent   Value
+=========================  ==================================================
+bump pitch, each rail      40 um in x and y, VDD and VSS 20 um apart in x
+bump pad                   10 um, which touches the centre strap along 8 um
+                           and the two side straps of its rail
+parent's drop to the pads  not part of the block's budget
+=========================  ==================================================
+
+The sign-off's static IR analysis feeds each bump at five points on M9 under
+its pad (``signoff/feed_points.py``). The drop inside the block is at most 3%
+of the supply on each rail, 2% in the top and 1% in the partitions. The
+partitions are counted at their own sign-off run's power and the kit
+memories at 3 mW for each register file and 4 mW for each write-data SRAM
+on top of their Liberty power.
 
 Scan
 ----
@@ -189,50 +200,32 @@ insertion report of the delivered netlist.
 Views
 -----
 
-The hand-off views are built from a clean checkout by make, under
-``build/<level>/`` for ``cqt_port`` and ``cqt_top``. The Makefile builds the
-first three rows below today. The rest are still to be added to it, and their
-file names are the ones planned.
+``make handoff HANDOFF_RUN_cqt_port=<run> HANDOFF_RUN_cqt_top=<run>`` builds
+the views from the final databases of both levels and their sign-off runs
+into ``build/handoff/``. ``manifest.tsv`` there gives each file's level,
+corner or mode, md5, source, commit and run. A view that can't be built
+fails the target, and ``make handoff-bad-inputs`` shows each of its checks
+failing on a bad input.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 14 22 48
+==================  ========================================================
+View                Files in ``build/handoff/``
+==================  ========================================================
+GDS                 ``cqt_port.gds``, ``cqt_top.gds`` (the partition merged)
+LEF                 ``cqt_port.lef``, ``cqt_top.lef``
+Liberty             ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+netlist             ``cqt_port.v``, ``cqt_top.v``, ``cqt_top_flat.v``
+SPEF                ``<level>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+SDC                 ``<level>_func.sdc``, ``<level>_shift.sdc``
+flat reports        ``reports/flat/`` (timing), ``reports/clock/`` (clock)
+==================  ========================================================
 
-   * - View
-     - Level
-     - Target
-     - File
-   * - GDS
-     - both
-     - ``make final``
-     - ``build/<level>/final.gds``, the top with the partition merged
-   * - LEF
-     - partition
-     - ``make views``
-     - ``build/cqt_port/views/cqt_port.lef``
-   * - Liberty
-     - partition
-     - ``make views``
-     - ``build/cqt_port/views/cqt_port_slow.lib``, ``_typical.lib`` and
-       ``_fast.lib``
-   * - LEF, Liberty
-     - top
-     - not yet built
-     - ``build/cqt_top/views/cqt_top.lef`` and ``cqt_top_<corner>.lib``
-   * - netlist
-     - both
-     - not yet built
-     - ``build/<level>/views/<level>.v``, the top's flat across both levels
-   * - SPEF
-     - both
-     - not yet built
-     - ``build/<level>/views/<level>.spef``, from the routed database
-   * - SDC
-     - both
-     - not yet built
-     - ``build/<level>/views/<level>_func.sdc`` and ``_shift.sdc``
-
-The SDC in ``constraints/`` sources a procedure of the sign-off installation to find
-the mean clock arrival at the port registers. The delivered SDC must instead
-state that arrival as a number, measured on the final layout, so that it reads
-on its own.
+The top's LEF obstructs the L only, as two rectangles a layer, so the notch
+is free, and every signal pin lies on an edge of the L on its layer. Each
+Liberty view is written in an OpenROAD session of its own corner, from an
+SDC without ``set_driving_cell``, on the sign-off's parasitics of that
+corner. The flat netlist holds the top and the partition, each module once,
+and links in OpenSTA with no black box. The SPEF files are the sign-off's
+extraction. The SDC files are written by OpenSTA from the mode's
+constraints and source nothing. Their port delays keep the clock reference
+of the constraints as ``-reference_pin`` to a port register's clock pin,
+rather than a number.
