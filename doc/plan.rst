@@ -402,22 +402,26 @@ next only around a partition. In top-full-3, when they were open, the resizer
 put repeaters of one net on both sides of P3, the global route crossed the
 partition on layers with no room (551 overflow edges from two nets) and the
 detailed route stopped at 45 shorts. The write-data outputs cross a partition to their pins
-on M7. In top-full-4 the global router took them down a channel on M3 and
-along the south margin on M2 instead (378 ps on one net), and the clock of
-the output registers in the south margin the same way: it counts the top
-routing layer as closed over a block whose obstruction covers the layer
-below, so M7 had no capacity over the partitions. Two cures were tried in
-top-full-5 and are off: closing the channels to routing on M2 to M5 left
-the ring hops across a channel without a horizontal layer, and the global
-route overflowed on 169,681 edges; giving the global router M8 with no
-capacity (``GRT_SPARE_LAYER`` in ``flow/config.mk``) opened M7 over the
-partitions, but clock nets in the north-west quarter then took long detours
-and the routing stage read -540.5 ps setup and -113.8 ps hold after its
-repairs. The write-data crossing stays an open item: in top-full-6, with the
-port buffers at their pins in the south margin, one write-data output
-misses setup by 18.5 ps, and 758 of the 804 pins over the slew limit are on
-nets from the strip to the south margin that take the channels
-(top-signoff-2).
+on M7. The global router's resource table shows why they took the channels
+in top-full-4 to top-full-6: with M7 as its top layer it counts M7 over a
+partition as closed, because the partition's abstract obstructs M6 below it
+(M7 read 1,669,595 track-edges with the partitions and 2,959,236 without
+them, and all of them again with an abstract that left M6 open). The
+partition keeps its M6 obstruction, since it routes and straps on M6, and
+the routing stage gives the global router M8 at no capacity
+(``GRT_SPARE_LAYER``), with which M7 reads 2,222,041: 43% of the M7
+track-edges over the partitions. The detailed router stops at M7. In the
+first trial of this (top-full-6) setup met after the ECO, but hold missed by
+64.1 ps, because hold was repaired on the first global route and the
+detailed router followed a second one from scratch. The top now keeps the
+global route it repairs on (``ROUTE_INCREMENTAL``).
+
+M7 over a partition is 1,447 tracks at 0.064 um across its 92.6 um. The
+top's M7 straps there (17 pairs at a 5.4 um pitch, see Power) take about a
+quarter of them with their spacing. The crossing signals are under 70 nets
+a partition (65, 69, 45 and 43 over P0 to P3 in the trial), about 5%, and
+the rest is margin, of which the global router plans with 43% less its 25%
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -675,14 +679,58 @@ At the top, slew, capacitance and fanout are repaired once more after the
 restitch (312 nets in top-full-6), since the top's routing stage repairs no
 slew.
 
-On the routed top of top-full-6 the flat ``core_clk`` arrivals at SS lie at
-422.5 to 530.5 ps (108.0 ps of skew against the 100 ps limit): the top's
-registers at 422.5 to 496.1 ps, its write-data SRAMs at 427.9 to 448.6 ps,
-and the partitions' registers at 453.9 to 530.5 ps, up to 35 ps after the
-top's latest. At FF they lie at 286.0 to 368.9 ps (82.9 ps). The clock
-pins of the top's latest leaves, the gated entry clocks of lane 0's
-home-agent ingress, read up to 149.2 ps of slew at TT against the sign-off's
-60 ps (top-signoff-2).
+The top's trunks (``top-full-7``) run from the clock ports to the strip's
+row at the height of the ``core_clk`` port, along it with a ``BUFx12f``
+every 60 um, and to each partition pin: a ``core_clk`` trunk ends in a
+buffer 2 um above the pin on the partition's north edge, and a ``ring_clk``
+trunk goes down the channel to the pin on the partition's west edge through
+clock islands, four rows kept open in the channel every 37 um, the last
+beside the pin. The partitions aim 35 ps before the top's balance target
+(``CLOCK_BLOCK_ADVANCE_PS``), and where a partition pin comes later than
+the target (``ring_clk``), the target moves to it. Leaves whose sinks span
+more than 40 um are split, their buffer cloned at each group's centre.
+
+The skew budget at SS over flops, SRAM and register-file pins of both
+levels is the top's register spread, the partitions' spread inside it, and
+their alignment. With the top's 73.7 ps of ``top-full-6`` and the
+partition's 54 ps, the partitions' mean may lie up to 32 ps before or 36 ps
+after the top's at SS, and up to 45 ps before or 48 ps after it at FF
+(spreads 60.6 and 43 ps), where a trunk's delay shrinks to about 0.65 of its
+SS value; the SRAMs sit at the early end of their level's spread, 40 ps
+ahead by design, and the rest to 100 ps is margin.
+
+Measured flat (``make checks``):
+
+==========================  ==============  ==============  ==============
+``core_clk`` arrival (ps)   SS, top-full-6  SS, top-full-7  FF, top-full-7
+==========================  ==============  ==============  ==============
+top registers               422.5 to 496.1  489.3 to 597.7  338.3 to 450.2
+top SRAMs                   427.9 to 448.6  472.2 to 506.0  316.8 to 357.7
+partition registers         453.9 to 530.5  474.4 to 535.5  298.3 to 366.2
+partition register files    450.1 to 484.4  470.6 to 489.1  294.9 to 327.3
+skew                        108.0           127.1           155.3
+==========================  ==============  ==============  ==============
+
+In ``top-full-7`` the four partitions came within 7 ps of each other
+(22.6 ps before) and their clock pins' slew passes, but the top's own
+registers spread over 108.4 ps at SS, more than the whole budget, so the
+flat skew is open, an open item. The clock pins of lane 0's
+home-agent ingress read up to 161.5 ps of slew at TT against the sign-off's
+60 ps (``top-signoff-3``).
+
+Hold closure
+~~~~~~~~~~~~
+
+Each level repairs hold at SS and FF in its clock stage with a 10 ps
+margin, again on the routing stage's global route with 10 ps (at the top on
+the route it keeps), and last by threshold-voltage swaps on the extracted
+database with 5 ps. The margin covers the 4 to 6 ps by which flat timing
+reads a block's hold worse than the block alone. Hold buffers are 2.0% of
+the partition's cell area, 6.2% of the top's and 3.4% over both
+(``make checks`` on ``top-signoff-3``, limit under 10%). The top passes hold
+at FF alone (+4.3 ps); flat, the boundary paths pass (+14.5 ps into the
+partitions, +38.5 ps out of them), and the misses (-23.7 ps) are top input
+ports whose flat clock reference lies in a partition, an open item.
 
 Resets
 ------
@@ -714,15 +762,27 @@ Level             Grid
 partition         M1 and M2 rails under the rows, M5 and M6 straps, power
                   pins on M6
 top               M1 and M2 rails and M5 and M6 straps over its own rows,
-                  M7 straps over the whole die reaching the partitions' M6
-                  pins, and an M8 and M9 mesh
-feed              a regular array of points on M9 from the parent die's grid
+                  M7 straps at a 10.8 um pitch over its own area and 5.4 um
+                  over the partitions, reaching their M6 pins, and an M8
+                  and M9 mesh
+feed              the parent die's bumps on M9, 10 um pads at a 40 um pitch
+                  for each rail
 ================  =========================================================
 
-The M9 straps alternate VDD and VSS every 20 um, VDD at x = 20 + 40i um and
-VSS at x = 40 + 40i um. The parent die feeds every M9 strap at
-y = 20 + 40j um, at every such point inside the L outline, so each net has a
-point about every 40 um in both directions (about 65 points each).
+M9 runs in groups of three 2 um straps 5 um apart, VDD centred on
+x = 20 + 40i um and VSS on x = 40 + 40i um, and M8 in 2 um straps at a 6 um
+pitch, 2 um being the widest the deck allows on either layer. The parent
+die's bumps sit on the centre strap of each group at y = 20 + 40j um inside
+the L outline, 70 for VDD and 61 for VSS, and each touches the three straps
+of its group under its 10 um pad.
+
+The first grid (M8 1.6 um at 10 um, one 1.6 um M9 strap per feed column, M7
+at 10.8 um over the partitions, each bump a single point) dropped 3.75% on
+VSS at the middle of P0 in ``top-signoff-2``, where P0's 67 mW comes in
+through the M7 straps above it. With M9 made ideal in the same analysis the
+drop fell to 2.34%, with M8 ideal to 2.04%, with M7 ideal to 3.13%, and with
+10 um pads instead of points to 2.99%, which set the changes above. The new
+grid with pads dropped 1.41% on VSS and 1.11% on VDD (``top-signoff-3``).
 
 The static IR drop of 3% per rail is shared between the levels, whose drops
 add: 1% for the partition and 2% for the top, or 7 mV and 14 mV at the kit's

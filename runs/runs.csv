@@ -59,3 +59,8 @@ top-full-6 final,cqt_top,final (after ECO),-18.0,-26.6,,-0.7,,0,9112,46.8,52660,
 top-full-6 spare-layer trial groute,cqt_top,global_route (spare layer M8; not adopted),-88.6,-2111.7,,-85.4,13,,9108,46.8,52659,top-full-6.rst
 top-full-6 spare-layer trial routed,cqt_top,route (extracted; spare layer M8),-57.0,,,-74.7,,2,9108,46.8,52659,top-full-6.rst
 top-full-6 spare-layer trial eco,cqt_top,eco (spare layer M8; not finished),8.1,0.0,,-64.1,,2,9108,46.8,52659,top-full-6.rst
+top-full-7 place,cqt_top,place,-64.3,-113.3,,,,,7581,45.8,40874,top-full-7.rst
+top-full-7 cts,cqt_top,cts,0.7,0.0,,8.7,,,9378,47.0,54913,top-full-7.rst
+top-full-7 groute,cqt_top,global_route (spare layer M8; kept route),-10.2,-22.2,,4.5,7,,9446,47.0,55566,top-full-7.rst
+top-full-7 routed,cqt_top,route (extracted),-89.8,,,-8.3,,9,9446,47.0,55566,top-full-7.rst
+top-full-7 final,cqt_top,final (after ECO),5.8,0.0,,-4.0,,9,9446,47.0,55566,top-full-7.rst
