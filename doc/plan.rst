@@ -714,7 +714,7 @@ skew                        108.0           127.1           155.3
 In ``top-full-7`` the four partitions came within 7 ps of each other
 (22.6 ps before) and their clock pins' slew passes, but the top's own
 registers spread over 108.4 ps at SS, more than the whole budget, so the
-flat skew is open, an open item. The clock pins of lane 0's
+flat skew stays open. The clock pins of lane 0's
 home-agent ingress read up to 161.5 ps of slew at TT against the sign-off's
 60 ps (``top-signoff-3``).
 
@@ -730,7 +730,7 @@ the partition's cell area, 6.2% of the top's and 3.4% over both
 (``make checks`` on ``top-signoff-3``, limit under 10%). The top passes hold
 at FF alone (+4.3 ps); flat, the boundary paths pass (+14.5 ps into the
 partitions, +38.5 ps out of them), and the misses (-23.7 ps) are top input
-ports whose flat clock reference lies in a partition, an open item.
+ports whose flat clock reference lies in a partition, and stay open.
 
 Resets
 ------
