@@ -11,57 +11,55 @@ head of a 200 MHz register ring. The partition `cqt_port` is hardened once
 and placed four times, each with eight 128x64 register files for its class
 queues.
 
-<img src="runs/top-full-6.png" width="420" alt="cqt_top final database, run top-full-6">
+<img src="runs/top-full-7-clock.png" width="420" alt="cqt_top clock nets, run top-full-7">
 
-*The routed top (run `top-full-6`, signal wires on M2 to M7 without the
-supply nets): the L outline with the notch in the north-east, the four
-partitions along the south edge and the eight write-data SRAMs in two rows
-in the north-west quarter. The routed partition is in
-`runs/port-full-5.png`.*
+*The top's clock nets (run `top-full-7`): the `core_clk` trunk (red) along
+the strip above the four partitions, the `ring_clk` trunks (magenta) down
+the channels to the partitions' west pins, the top's tree (yellow) over the
+north-west quarter and the eight write-data SRAMs (cyan). The routed top is
+in `runs/top-full-7.png`, the partition in `runs/port-full-5.png`.*
 
 ## Targets and results
 
 The partition `cqt_port` is **signed off** (`SIGNOFF PASS`, run
 `port-signoff-2`). The top `cqt_top` and so the design are **not signed
-off**: the top has a routed GDS from the current flow and a whole sign-off
-run on it, in which four checks stay open (below). The table gives the
-specification's targets against what has been measured, with the run behind
-each figure (records in `runs/`). The partition's database is from the flow
-at commit `46bc577` and its GDS from `93226a1`; the flow as it now stands
-rebuilt its stages byte for byte the same (`runs/top-full-5.rst`, and for
-the scripts changed since, `runs/top-full-6.rst`), so its figures hold for
-the current flow. The top's figures come from `top-full-6` (floorplan to
-placement at commit `b057cce`, clock stage to GDS at `4dcc266`) and
-`top-signoff-2`.
-"Sign-off" means the `signoff` command's own figure.
+off**: the last whole sign-off run of the top (`top-signoff-3`, on run
+`top-full-7`) fails on the detailed router's 9 markers (routing, LVS, DRC)
+and leaves slew and clock-pin slew open. The table gives the
+specification's targets against what has been measured, with the run
+behind each figure (records in `runs/`). The partition's database is from
+the flow at commit `46bc577`; the current scripts rebuilt its clock,
+routing, ECO and final stages byte for byte the same (`runs/top-full-7.rst`),
+so its figures hold for the current flow. The top's figures come from
+`top-full-7`, built with the scripts of commit `dc4ef63`, and
+`top-signoff-3`. "Sign-off" means the `signoff` command's own figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, four ports | 1700 M requests/s | 1700.7 | sign-off bench, `port-signoff-2` |
-| One port from a non-empty window | 850 M requests/s | 850.3 | sign-off bench, `port-signoff-2` |
-| Testbench on RTL and netlists | every run passes | partition 15 of 15 bench items and 22 of 22 gate-level runs; top 15 of 15 and 22 of 22 | `port-signoff-2`, `top-signoff-2` |
+| Sustained throughput, four ports | 1700 M requests/s | 1700.7 | sign-off bench, `top-signoff-3` |
+| One port from a non-empty window | 850 M requests/s | 850.3 | sign-off bench, `top-signoff-3` |
+| Half the headers writes | (no target) | 1134.4 M requests/s, the data lanes' limit (*Interface*) | sign-off bench, `top-signoff-3` |
+| Testbench on RTL and netlists | every run passes | partition 15 of 15 bench items and 22 of 22 gate-level runs; top 16 of 16 and 24 of 24 | `port-signoff-2`, `top-signoff-3` |
 | Coverage, lines and branches | 90% | top 99.5% / 99.1%, partition 99.6% / 99.1% | sign-off, in CI |
 | Mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 18, top 26 / 20 | sign-off, in CI |
 | Partition sign-off | SIGNOFF PASS | **PASS**, 28 checks | `port-signoff-2` |
 | Partition setup and hold | slack >= 0 at SS and FF | setup +16.8 ps at SS, hold +5.4 ps at FF | `port-signoff-2` |
 | Partition utilization | 54% | 54.3% | `port-signoff-2` |
-| Partition register clock skew | (flat limit 100 ps) | 53.9 ps, port registers 17.1 ps | `port-signoff-2` |
 | Partition IR drop | at most 1.0% (this level's share) | 0.70% | `port-signoff-2` |
-| Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; slack, electrical, clocks and ir open; equiv, rtl and gatesim passed every item and failed only on their stale pending rows, now removed | `top-signoff-2` |
-| Top setup, SS | slack >= 0 | -18.5 ps on `ll3_wd_data[117]`, -9.1 ps on `scan_out[20]` (open) | `top-signoff-2` |
-| Top hold, FF | slack >= 0 | -0.7 ps, 1 endpoint (open) | `top-signoff-2` |
-| Top slew | at most 320 ps | 804 pins over at SS, worst 1.027 ns (open) | `top-signoff-2` |
-| Top clock-pin slew, TT | at most 60 ps (sign-off's ASAP7 bar) | 177 of 11,478 pins over, worst 149.2 ps (open) | `top-signoff-2` |
-| Top IR drop | at most 2% (this level's share) | VSS 3.748%, VDD 2.716% (open) | `top-signoff-2` |
-| Top layout | routed, DRC and LVS clean | 0 router violations; lvs, routing and drc pass | `top-full-6`, `top-signoff-2` |
-| Flat timing, both levels | closed at SS and FF | setup -52.1 ps at SS in func (a scan input into P3; also reset-synchronizer ready outputs), hold -8.7 ps at FF (open); shift at SS passes | `make checks` on `top-signoff-2` |
-| Insertion delay from the top port | at most 595 ps | 422.5 to 530.5 ps at SS, 286.0 to 368.9 ps at FF, flat | `make checks` on `top-signoff-2` |
-| Core clock skew, flat | at most 100 ps | 108.0 ps at SS (open), 82.9 ps at FF, over every flop and SRAM clock pin of both levels | `make checks` on `top-signoff-2` |
-| Hold buffers | under 10% of cell area | partition 2.0%, top 5.8% | `make checks` on `top-signoff-2` |
-| SLVT share | at most 35% | partition 1.0%, top 4.6% | `make checks` on `top-signoff-2` |
-| Channels between partitions | at most 12 um | 9.92 to 10.11 um | `make checks` on `top-signoff-2` |
-| Top global route overflow | none | 0 edges, routed clean | `top-full-6` |
-| Scan shift, 25 chains | every chain shifts | 25 of 25 on the final netlists | `make scan-shift` on `top-full-6` |
+| Top sign-off | SIGNOFF PASS | FAIL: 22 checks pass; routing, LVS and DRC fail on the router's markers; slew and clock-pin slew open | `top-signoff-3` |
+| Top setup, SS | slack >= 0 | +7.4 ps | `top-signoff-3` |
+| Top hold, FF | slack >= 0 | +4.3 ps | `top-signoff-3` |
+| Top IR drop | at most 2% (this level's share) | VSS 1.41%, VDD 1.11% (bumps as 10 um pads, an assumption of the parent die) | `top-signoff-3` |
+| Top layout | routed, DRC and LVS clean | 9 router markers at the partitions' edges: 3 shorts in LVS, 2 DRC markers (open) | `top-full-7`, `top-signoff-3` |
+| Top slew | at most 320 ps | 561 pins over at SS, worst 0.747 ns, on nets that cross a partition (open) | `top-signoff-3` |
+| Top clock-pin slew, TT | at most 60 ps (sign-off's ASAP7 bar) | 219 of 11,478 pins over, worst 161.5 ps (open) | `top-signoff-3` |
+| Flat timing, both levels | closed at SS and FF | SS: setup +6.5 ps, hold +13.7 ps in func and shift; FF: hold -23.7 ps on 296 top input paths (open) | `make checks` on `top-signoff-3` |
+| Insertion delay from the top port | at most 595 ps | 470.6 to 597.7 ps at SS (open), 294.9 to 450.2 ps at FF | `make checks` on `top-signoff-3` |
+| Core clock skew, flat | at most 100 ps | 127.1 ps at SS, 155.3 ps at FF (open); 108.0 and 82.9 ps in `top-full-6` | `make checks` on `top-signoff-3` |
+| Hold buffers | under 10% of cell area | partition 2.0%, top 6.2%, both 3.4% | `make checks` on `top-signoff-3` |
+| SLVT share | at most 35% | partition 1.0%, top 4.2% | `make checks` on `top-signoff-3` |
+| Channels between partitions | at most 12 um | 9.92 to 10.11 um | `make checks` on `top-signoff-3` |
+| Scan shift, 25 chains | every chain shifts | 25 of 25 on the final netlists | `make scan-shift` on `top-full-7` |
 
 ## What is closed and what is open
 
@@ -73,48 +71,44 @@ Closed:
   started from random register values.
 - Coverage and mutants at both levels, in CI.
 - The partition, from synthesis to GDS through `make` (run `port-full-5`),
-  signed off: `SIGNOFF PASS cqt_port: 28 passed` (`port-signoff-2`). Its
-  flow extracts as the sign-off does, so the flow's final figures equal the
-  sign-off's, and a threshold-voltage ECO on the routed database closed its
-  last setup path.
-- The top, from floorplan to GDS with the current flow (`top-full-6`):
-  global route without overflow, 0 detailed-router violations, and a whole
-  sign-off run (`top-signoff-2`) in which equivalence, the RTL match, every
-  gate-level run, DRC, LVS, routing, crossings, levels and 15 more pass.
-  The flat insertion delay is within 595 ps at SS and FF, and the flat skew
-  within 100 ps at FF.
-- The project's own checks: flat timing, flat clock and shares across both
-  levels (`make checks`), the scan shift simulation through all 25 chains
-  (`make scan-shift`, 25 of 25 on the final netlists), and the four-state
-  check, each seen to fail on its bad inputs in CI.
+  signed off: `SIGNOFF PASS cqt_port: 28 passed` (`port-signoff-2`).
+- At the top (`top-full-7`, `top-signoff-3`): setup and hold at every corner
+  and mode, the static IR drop of both rails, equivalence, the RTL match,
+  every gate-level run, crossings, levels and the power figure (350.8 mW).
+  The global router now sees M7 open over the partitions (M8 given to it at
+  no capacity) and the hold repair runs on the global route that is kept.
+- Flat timing at SS in both modes, the shares (hold buffers, SLVT,
+  utilization, channels) and the scan shift through all 25 chains.
+- `make handoff` builds the views of both levels with a manifest
+  (*Integration notes*, section Views); it was run on the databases of
+  `port-full-5` and `top-full-6`, not yet on `top-full-7`.
 
 Open (rows of `signoff/pending`, and records in `runs/`):
 
-- Top timing (`top-signoff-2`): output setup -18.5 ps on one write-data
-  output and -9.1 ps on one scan output, hold -0.7 ps on one scan input at
-  FF. The write-data output's repeater net runs from the strip above P3 down
-  a channel to its port buffer in the south margin, since the global router
-  gives M7 no capacity over a partition when M7 is its top layer (*Design
-  plan*, section Die outline). A routing trial that opened M7 over the
-  partitions to the global router met setup after the ECO but missed hold
-  by 64.1 ps, its second global route differing from the one the hold
-  repair ran on (`runs/top-full-6.rst`); it is not adopted.
-- Top slew: 804 pins over 320 ps at SS. 758 of them are on nets from the
-  strip to the south margin that take the channels, where the placement
-  estimate that repaired them ran straight over the partition; the routing
-  stage repairs no slew at the top.
-- Top clock-pin slew at TT: 177 pins over the sign-off's 60 ps, mostly the
-  leaves of lane 0's home-agent ingress entry clocks (up to 149.2 ps) and
-  the partition clock pins behind their trunks (up to 267.4 ps).
-- Top IR drop: 3.748% on VSS and 2.716% on VDD against 2%, worst in the
-  middle of a partition; the grid's share of it was not read.
-- Flat timing: setup -52.1 ps at SS in func from a scan input into P3 (func
-  times the scan ports at 15% of the period), the partitions' ready outputs
-  from their reset synchronizers (-20.5 ps); hold -8.7 ps at FF on 12
-  endpoints. Flat skew 108.0 ps at SS: the partitions' registers come up to
-  35 ps after the top's latest.
+- Top routing: the detailed router left 9 markers (`top-full-7`), 6 of them
+  where write-data nets leave the partitions' M7 straps at their south edge
+  and 3 at the partitions' sides, so routing, LVS (3 shorts) and DRC fail.
+  Routing the 9 nets again in a session of its own ran over the whole die
+  and was stopped.
+- Top slew: 561 pins over 320 ps at SS, 549 of them on nets from the strip
+  to the south margin that now cross a partition on M7, about 143 um without
+  a site for a repeater. A registered feedthrough in the partition or a
+  wider M7 rule is the next cure; neither was tried.
+- Clock: the top's own registers spread over 108.4 ps at SS (73.7 ps in
+  `top-full-6`), so the flat skew is 127.1 ps at SS and 155.3 ps at FF and
+  the latest register is 2.7 ps over the 595 ps insertion limit; the four
+  partitions now lie within 7 ps of each other. Clock-pin slew at TT is over
+  60 ps on 219 pins, at lane 0's home-agent ingress.
+- Flat hold at FF: -23.7 ps on 296 paths from the top's input ports into
+  the HDM decoders, whose clock comes 102 ps after the reference that the
+  constraints pick in the flat design; the boundary paths pass.
+- The partition's scan inputs carry hold cells that their 0 ps minimum
+  input delay asked for (one `HB4xp67` of up to 352 ps in the flat design on
+  chain 2 of P3); a budget of 100 ps would leave none. It changes the
+  partition's constraints and needs the partition signed off again.
 - Four data-lane credits sustain the full request rate only while at most 2
-  of 7 headers on a lane are writes (*Design plan*, section Throughput).
+  of 7 headers on a lane are writes; half writes give 1134.4 M requests/s in
+  the bench (*Design review*, C8).
 - Nine surviving mutants, listed in *Verification*, each still to get a
   better test.
 
@@ -152,6 +146,8 @@ clock and share checks (`make checks`), the scan shift simulation through all
 25 chains (`make scan-shift`) and the four-state check, and fails unless all
 pass. Stage targets: `make synth`, `make place`, `make route`, `make final`,
 `make views`, `make pictures`, and `make model` for the protocol models.
+`make handoff HANDOFF_RUN_cqt_port=<run> HANDOFF_RUN_cqt_top=<run>` writes
+the integration views of the final databases to `build/handoff/`.
 Build output goes to `build/`, which may be a link to a folder outside the
 checkout. `THREADS` sets the tools' threads (8 by default).
 
