@@ -80,8 +80,10 @@ Closed:
 - Flat timing at SS in both modes, the shares (hold buffers, SLVT,
   utilization, channels) and the scan shift through all 25 chains.
 - `make handoff` builds the views of both levels with a manifest
-  (*Integration notes*, section Views); it was run on the databases of
-  `port-full-5` and `top-full-6`, not yet on `top-full-7`.
+  (*Integration notes*, section Views): 57 files from the databases of
+  `port-full-5` and `top-full-7` and the sign-off runs `port-signoff-2` and
+  `top-signoff-3`, with the flat netlist linked in OpenSTA without a black
+  box. The copied flat reports show the open items below.
 
 Open (rows of `signoff/pending`, and records in `runs/`):
 
