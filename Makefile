@@ -141,8 +141,8 @@ $(BUILD)/%/eco.md5: $(BUILD)/%/routed.odb FORCE
 	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_STEPS_$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.md5
-	$(call openroad_stage,$*,eco,slow fast,ECO_STEPS=$(ECO_STEPS_$*) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$*))
-	$(call openroad_stage,$*,eco_apply,slow)
+	$(call openroad_stage,$*,eco,slow fast,ECO_FROM=routed ECO_TO=eco ECO_STEPS=$(ECO_STEPS_$*) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$*))
+	$(call openroad_stage,$*,eco_apply,slow,ECO_FROM=routed ECO_TO=eco)
 
 # Supply vias without enclosure taken out of the ECO's database (flow/vias.tcl)
 $(BUILD)/%/vias.md5: $(BUILD)/%/eco.odb FORCE
@@ -150,6 +150,29 @@ $(BUILD)/%/vias.md5: $(BUILD)/%/eco.odb FORCE
 
 $(BUILD)/%/vias.odb: $(BUILD)/%/vias.md5
 	$(call openroad_stage,$*,vias,slow)
+
+# Routed ECO: delay cells on the last hold misses and a new route of the
+# nets that the router left with markers (flow/eco_route.tcl), on the
+# database of the supply via stage
+$(BUILD)/%/eco_route.md5: $(BUILD)/%/vias.odb FORCE
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/extract.tcl $(BUILD)/$*/reports/route_drc.rpt, \
+	  $(ECO_HOLD_MARGIN_PS) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_DELAY_CELLS) $(MAX_LAYER_$*) $(GRT_SPARE_LAYER_$*) $(GLOBAL_ROUTE_ARGS_$*) $(DPL_ARGS_$*) \
+	  $(REPAIR_VT) $(ECO_ROUTE_REPAIR_DESIGN_$*) $(ECO_ROUTE_SLEW_MARGIN) $(ECO_ROUTE_KEEPOUT_UM))
+
+eco_route_env = ECO_ROUTE_FROM=vias ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$(1)) ECO_DELAY_CELLS="$(ECO_DELAY_CELLS)" \
+  ECO_ROUTE_REPAIR_DESIGN=$(ECO_ROUTE_REPAIR_DESIGN_$(1)) ECO_ROUTE_SLEW_MARGIN=$(ECO_ROUTE_SLEW_MARGIN) ECO_ROUTE_KEEPOUT_UM=$(ECO_ROUTE_KEEPOUT_UM)
+$(BUILD)/%/eco_route.odb: $(BUILD)/%/eco_route.md5
+	$(call openroad_stage,$*,eco_route,slow fast,$(call eco_route_env,$*) ECO_ROUTE_STEP=extract,eco_route_extract)
+	$(call openroad_stage,$*,eco_route,slow fast,$(call eco_route_env,$*) ECO_ROUTE_STEP=edit,eco_route_edit)
+	$(call openroad_stage,$*,eco_route,slow,$(call eco_route_env,$*) ECO_ROUTE_STEP=route,eco_route)
+
+# The swap ECO once more, on the routed ECO's database (the top)
+$(BUILD)/%/eco_final.md5: $(BUILD)/%/eco_route.odb FORCE
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_STEPS_$*))
+
+$(BUILD)/%/eco_final.odb: $(BUILD)/%/eco_final.md5
+	$(call openroad_stage,$*,eco,slow fast,ECO_FROM=eco_route ECO_TO=eco_final ECO_STEPS=$(ECO_STEPS_$*) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$*),eco_final)
+	$(call openroad_stage,$*,eco_apply,slow,ECO_FROM=eco_route ECO_TO=eco_final,eco_final_apply)
 
 # Fill, final database, netlist and GDS, from the database that FINISH_FROM
 # names for the level (flow/config.mk)

@@ -785,6 +785,24 @@ come later against the top's than in ``top-full-7`` (boundary hold
 +14.5 ps there). The top alone reads +2.5 ps at FF (``top-signoff-5``).
 Hold buffers are 7.2% of the top's cell area and 3.8% over both levels.
 
+With the clock stage of ``top-full-11`` the swap ECO left 37 SRAM data
+inputs of one write-data beat at -6.9 ps at FF: each path runs from a
+register through a hold buffer and an inverter, all of the slowest flavour
+already, so only a new delay cell cures it. The top therefore ends with a
+routed ECO (``flow/eco_route.tcl``, after the via stage), in three OpenROAD
+sessions: the sign-off's extraction of the via stage's database; the edits
+on it (fill out, an incremental global route started, an ``HB1xp67`` at each
+load pin under the 5 ps margin at FF, or a larger delay cell where that is
+not enough, every other cell locked while the new ones are legalized, the
+changed nets' wires destroyed, the guides written); and a new detailed route
+of the whole die from those guides. A second swap ECO (``eco_final``) then
+works on the routed ECO's database, since the new route moves hold by a few
+ps on paths that no edit touched. In ``top-full-12`` the routed ECO put 106
+``HB1xp67`` and one ``HB2xp67`` on the SRAM data inputs (hold from -6.9 to
++3.8 ps on the flow's extraction after the second swap ECO), and the
+detailed route, with the notch's routing obstructions widened by 0.2 um for
+it alone, left no marker (``runs/top-full-12.rst``).
+
 Resets
 ------
 

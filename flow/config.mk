@@ -185,10 +185,12 @@ GLOBAL_ROUTE_ARGS_cqt_top  := -congestion_iterations 30 -allow_congestion -verbo
 # change (flow/eco.tcl). The hold
 # margin is the 4 to 6 ps by which a block's hold reads worse in flat timing
 # than alone; the route stage repairs hold to 10 ps on its estimates.
-# The top finishes from the stage that takes out supply vias without
-# enclosure (flow/vias.tcl), the partition from its ECO.
+# The top finishes from a second swap ECO (eco_final) on its routed ECO
+# (flow/eco_route.tcl), which works on the database of the stage that takes
+# out supply vias without enclosure (flow/vias.tcl); the partition finishes
+# from its swap ECO.
 FINISH_FROM_cqt_port ?= eco
-FINISH_FROM_cqt_top  ?= vias
+FINISH_FROM_cqt_top  ?= eco_final
 # The top's setup margin is larger: its flow constraints put
 # the reference of the port budgets 15.8 ps later than the sign-off's
 # functional mode did in top-full-8 (forward_header[906] at 532.8 ps against
@@ -199,6 +201,18 @@ ECO_SETUP_MARGIN_PS_cqt_top  := 25
 ECO_HOLD_MARGIN_PS  := 5
 ECO_ROUNDS          := 20
 export ECO_HOLD_MARGIN_PS ECO_ROUNDS
+# Delay cells of the routed ECO, tried in this order at each load pin
+# until its hold meets the margin
+ECO_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Slew and capacitance repair in the routed ECO, on the extracted
+# parasitics, with its margin in percent of the limits. Off: in trial c of
+# top-full-12 it judged the nets it split on wire load models, left 710
+# slew misses and cost 294.5 ps of setup on an output.
+ECO_ROUTE_REPAIR_DESIGN_cqt_top := 0
+ECO_ROUTE_SLEW_MARGIN := 10
+# Keep-out added around the notch's routing obstructions for the routed
+# ECO's detailed route
+ECO_ROUTE_KEEPOUT_UM := 0.2
 # Swaps a cell may take in one direction. At the top, the ECO of top-full-4
 # stopped with every cell on the worst paths tried once.
 ECO_STEPS_cqt_port := 1

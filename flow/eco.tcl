@@ -8,12 +8,15 @@
 # swap stands only if the other check through the cell keeps its margin.
 # An earlier ECO that added buffers and routed their nets again met 411,469
 # violations in its detailed route (port-full-4). This session only finds
-# the swaps; flow/eco_apply.tcl makes them.
+# the swaps; flow/eco_apply.tcl makes them. ECO_FROM names the stage it
+# starts from and ECO_TO the stage it makes: the routed database, or at the
+# top also the routed ECO's (flow/eco_route.tcl), whose new route moves
+# hold by a few ps on paths that it did not edit.
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/extract.tcl
 set ::clock_tree_built 1
-load_stage routed
+load_stage $::env(ECO_FROM)
 restrict_cells $::env(REPAIR_VT)
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -173,13 +176,14 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -format end -group_path_count 5 -digits 1
 
-report_metrics eco
+report_metrics $::env(ECO_TO)
 
 # The swaps go to a list that flow/eco_apply.tcl applies to the routed
 # database in a session of its own: the extraction rewrites the nets' wires
 # in the database, and a database saved after it failed the sign-off's
 # routing rules (2,575 corner-spacing errors) and its GDS comparison.
-set channel [open $out/eco_swaps.tmp w]
+set swaps $out/$::env(ECO_TO)_swaps.txt
+set channel [open $swaps.tmp w]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set now [$inst getName] [[$inst getMaster] getName]
 }
@@ -191,5 +195,5 @@ foreach {name master} $before {
   }
 }
 close $channel
-file rename -force $out/eco_swaps.tmp $out/eco_swaps.txt
-puts "ECO: $count swaps written to $out/eco_swaps.txt"
+file rename -force $swaps.tmp $swaps
+puts "ECO: $count swaps written to $swaps"

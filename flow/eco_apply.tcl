@@ -1,12 +1,12 @@
 # Timing ECO, second session: the swaps that flow/eco.tcl found, applied to
-# the routed database, which no extraction has touched
+# database it started from (ECO_FROM), which no extraction has touched
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set ::clock_tree_built 1
-load_stage routed
+load_stage $::env(ECO_FROM)
 
 set block [ord::get_db_block]
-set channel [open $out/eco_swaps.txt]
+set channel [open $out/$::env(ECO_TO)_swaps.txt]
 set count 0
 foreach line [split [read $channel] \n] {
   if {$line eq ""} {
@@ -31,4 +31,4 @@ close $channel
 puts "ECO: $count swaps applied"
 
 check_placement -verbose
-save_stage eco
+save_stage $::env(ECO_TO)

@@ -88,3 +88,6 @@ top-full-11 cts,cqt_top,cts (dummy loads out of the centre; partitions 30 ps ear
 top-full-11 groute,cqt_top,global_route (spare layer M8; kept route),10.3,0.0,,5.8,0,,9590.9,47.1,56955,top-full-11.rst
 top-full-11 routed,cqt_top,route (extracted),-104.8,,,-15.4,,1,9590.9,47.1,56955,top-full-11.rst
 top-full-11 final,cqt_top,final (after ECO with 25 ps setup margin and the via stage),25.2,0.0,,-6.9,,1,9590.9,47.1,56955,top-full-11.rst
+top-full-12c eco_route,cqt_top,routed ECO trial c (slew repair and delay cells; new detailed route; stopped here),-299.2,-9369.9,,0.8,,1,9637.3,47.1,57621,top-full-12.rst
+top-full-12 eco_route,cqt_top,routed ECO (delay cells; new detailed route with the notch keep-out),9.5,0.0,,-0.0,,0,9597.2,47.1,57062,top-full-12.rst
+top-full-12 final,cqt_top,final (second swap ECO on the routed ECO),25.2,0.0,,3.8,,0,9597.2,47.1,57062,top-full-12.rst
