@@ -36,11 +36,11 @@ at the top's registers and 560 to 630 ps at the partitions' at the slow
 corner, over the 595 ps limit; the second (``make checks`` on
 ``top-signoff-2``) measured 422.5 to 496.1 ps at the top's registers and
 453.9 to 530.5 ps at the partitions', within it. The present layout
-(``make checks`` on ``top-signoff-4``, run ``top-full-8``) measures 444.6 to
-555.0 ps at the slow corner and 304.5 to 374.3 ps at the fast one over
-every register, SRAM and register-file clock pin of both levels, and the
-mean over the top's port registers is 481.7 ps at SS, 381.9 ps at TT and
-329.9 ps at FF (the ``clocks`` check of ``top-signoff-5``). The
+(``make flat-clock`` on ``top-signoff-8``, run ``top-full-12``) measures
+446.7 to 536.4 ps at the slow corner and 294.1 to 374.7 ps at the fast one
+over every register, SRAM and register-file clock pin of both levels, and
+the mean over the top's port registers is 486.0 ps at SS, 385.6 ps at TT
+and 333.3 ps at FF (the ``clocks`` check of ``top-signoff-8``). The
 partition's port registers are
 clocked 245 ps after its pin on average, with a spread of 17 ps (sign-off run
 ``port-signoff-2``).
@@ -240,24 +240,25 @@ Open items
 ----------
 
 The block is not signed off at the top level. The last sign-off run of the
-top (``top-signoff-5``, on run ``top-full-8``) leaves these open, each a row
-of ``signoff/pending``; the partition is signed off (``port-signoff-2``).
+top (``top-signoff-8``, on run ``top-full-12``) ends ``SIGNOFF OPEN`` with
+29 checks passed, timing, routing, clocks, DRC, LVS and IR among them, and
+leaves these open, the first two rows of ``signoff/pending``; the partition
+is signed off (``port-signoff-2``).
 
 =========================  ==================================================
 Item                       Best figure and what it means for the parent
 =========================  ==================================================
-slew at the top            617 pins over 320 ps at SS, worst 0.776 ns, on
+slew at the top            647 pins over 320 ps at SS, worst 0.833 ns, on
                            nets that run down the channels between the strip
-                           and the south margin with no repeater on the way;
-                           their timing passes at every corner, but the
-                           slew limit does not
-clock-pin slew at TT       4 of 11,478 register clock pins over 60 ps, worst
-                           81.7 ps, on one leaf of the HDM decoder's
-                           registers; none over (43.5 ps) in the later run
-                           ``top-full-11``, which misses hold by 6.9 ps
-flat clock skew            110.4 ps at SS against 100 ps (69.8 ps at FF); the
-                           insertion delay is within 595 ps at both corners;
-                           90.1 and 79.1 ps in ``top-full-11``
+                           and the south margin with no repeater on the way,
+                           and 12 hold buffers over the 23.04 fF capacitance
+                           limit; their timing passes at every corner, but
+                           the slew and capacitance limits do not
+flat timing                func setup at SS -13.8 ps on one path, from the
+                           test port ``scan_in[22]`` into P3, through the
+                           partition's scan-input hold cell, which the slow
+                           slew above makes slower; the test ports carry
+                           data only in shift, where the path passes
 partition scan inputs      hold cells from a 0 ps minimum input delay, which
                            a 100 ps budget would remove; the partition would
                            be signed off again
@@ -265,6 +266,7 @@ write mix                  half the headers writes give 1,134.4 M requests/s
                            (section Ready and credits)
 =========================  ==================================================
 
-Flat timing passes at SS and FF in both modes (``make checks`` on
-``top-signoff-5``), so none of these items is a timing failure at the
-block's ports.
+Flat timing passes at SS and FF in both modes on every path but that one
+(``make checks`` on ``top-signoff-8``), and on every path of the functional
+ports, so none of these items is a timing failure at the block's
+functional ports.

@@ -753,7 +753,12 @@ above, about 85 to 90 ps of skew at SS and 72 to 75 ps at FF. These two
 are the clock stage now. Routed and signed off (``top-full-11``,
 ``top-signoff-6``), they gave 43.5 ps of clock-pin slew at most at TT and
 a flat skew of 90.1 ps at SS (top registers 453.3 to 524.7 ps, partitions
-462.9 to 536.4 ps) and 79.1 ps at FF (``runs/top-full-11.rst``).
+462.9 to 536.4 ps) and 79.1 ps at FF (``runs/top-full-11.rst``). The routed
+ECO of ``top-full-12`` routed the die again, the tree included: the flat
+skew is then 89.8 ps at SS and 80.6 ps at FF, with insertion delays of
+446.7 to 536.4 ps and 294.1 to 374.7 ps, and clock-pin slew at TT 43.2 ps
+at most (``make flat-clock`` and the ``clocks`` check on
+``top-signoff-8``).
 
 Hold closure
 ~~~~~~~~~~~~

@@ -11,7 +11,9 @@ build/cqt_top/final.odb``). Nothing before the via stage ran again: the
 changed swap ECO scripts (they now name the stages they start from and
 make) rebuilt the partition's and the top's ECO databases byte for byte
 the same (md5 ``749121b7584ac9123769374787b40a4a`` and
-``171af180bab2470fa6a07be8295c99e4``).
+``171af180bab2470fa6a07be8295c99e4``). After the run, comments of
+``flow/eco_route.tcl`` were reworded and nothing else in it changed; its
+stage stamp was written again for the new text without a new run.
 
 The stage follows the routed ECO round of the sign-off command's closing
 notes (section ECOs). It runs in three sessions: ``extract`` writes the parasitics of the
