@@ -109,9 +109,9 @@ Closed:
   flat clock reference (*Design plan*, Hold closure).
 - `make handoff` builds the views of both levels with a manifest
   (*Integration notes*, section Views): 57 files from the databases of
-  `port-full-5` and `top-full-8` and the sign-off runs `port-signoff-2` and
-  `top-signoff-5`, with the flat netlist linked in OpenSTA without a black
-  box. The copied flat reports show the open flat skew at SS.
+  `port-full-5` and `top-full-12` and the sign-off runs `port-signoff-2`
+  and `top-signoff-8`, with the flat netlist linked in OpenSTA without a
+  black box. The copied flat reports show the one open flat path.
 
 Open (rows of `signoff/pending`, and records in `runs/`):
 
