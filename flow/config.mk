@@ -57,12 +57,11 @@ PORT_BUFFERS_AT_PINS_cqt_port := 0
 PORT_BUFFERS_AT_PINS_cqt_top  := 1
 # The buffer of a south pin under a partition that the partition does not
 # drive (the write-data outputs) stands at the partition's north edge and
-# drives the pin over the partition on M7 (flow/global_place.tcl). Off at
-# both levels as released: it has run at the top up to the global route
-# (runs/top-full-14.rst), and make PORT_BUFFERS_BEYOND_BLOCKS_cqt_top=1
-# builds that trial.
+# drives the pin over the partition on M7 (flow/global_place.tcl). On at the
+# top since run top-full-15 (runs/top-full-14.rst gives the global-route
+# trial that chose it; release 1.0 had it off); the partition has no such pin.
 PORT_BUFFERS_BEYOND_BLOCKS_cqt_port := 0
-PORT_BUFFERS_BEYOND_BLOCKS_cqt_top  := 0
+PORT_BUFFERS_BEYOND_BLOCKS_cqt_top  := 1
 PORT_BUFFER_BEYOND_BLOCKS := BUFx6f
 
 # Clock tree and timing repair
