@@ -11,7 +11,9 @@
 # the sign-off command's closing notes (section ECOs): the sign-off's
 # extraction, fill out, an incremental global route started ahead of the
 # edits, the edits (slew repair where it is set, then a delay cell at each
-# load pin under the hold margin),
+# load pin under the hold margin, or before each output port under it: in
+# top-full-15 the first endpoint under the margin was the port
+# ha_err_tag[15]),
 # legalization with every unchanged cell locked, the wires of the changed
 # nets destroyed, an incremental global route of them, and a new detailed
 # route of the die from the guides.
@@ -237,11 +239,21 @@ set skipped {}
 set index 0
 foreach miss $misses {
   lassign $miss name slack
+  # A load pin of a cell, or an output port of the level, whose delay cell
+  # goes on the port's net between its driver and the port
   set pin [get_pins -quiet $name]
+  set port ""
   if {$pin eq ""} {
-    error "ECO route: no pin $name"
-  }
-  if {[get_property $pin direction] ne "input"} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      error "ECO route: no pin or port $name"
+    }
+    set pin $port
+    if {[get_property $port direction] ne "output"} {
+      lappend skipped "$name: not an output port"
+      continue
+    }
+  } elseif {[get_property $pin direction] ne "input"} {
     lappend skipped "$name: not a cell input"
     continue
   }
@@ -251,7 +263,12 @@ foreach miss $misses {
     lappend skipped [format "%s: needs %.1f ps, setup room %.1f ps" $name $needed $room]
     continue
   }
-  set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$port ne ""} {
+    set sta_net [get_nets -of_objects $port]
+  } else {
+    set sta_net [get_nets -of_objects $pin]
+  }
+  set db_net [sta::sta_to_db_net $sta_net]
   set driver ""
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -265,12 +282,31 @@ foreach miss $misses {
   # At the load, so that the delay cell drives a short wire and the long
   # one stays on the stronger driver (at the driver, a delay cell on a long
   # net read 359 ps of slew on the placement's estimate)
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$port ne ""} {
+    # Only where the port is the net's one load, so that no other load is
+    # delayed with it
+    set loads 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$db_net getBTerms]] != 1} {
+      lappend skipped "$name: port net [$db_net getName] has other loads"
+      continue
+    }
+    lassign [[lindex [$db_net getBTerms] 0] getFirstPinLocation] found x y
+    if {!$found} {
+      error "ECO route: port $name has no placed pin"
+    }
+  } else {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
   }
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
@@ -278,19 +314,24 @@ foreach miss $misses {
   set chosen ""
   foreach cell $cells {
     if {$chosen eq ""} {
-      set inserted [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+      if {$port ne ""} {
+        set target [list -net $sta_net]
+      } else {
+        set target [list -load_pins $pin]
+      }
+      set inserted [insert_buffer -buffer_cell $cell {*}$target -location [list $x $y] \
         -buffer_name hold_eco_$index -net_name hold_eco_${index}_net]
       set buffer [get_full_name $inserted]
     } else {
       replace_cell $inserted $cell
     }
     set chosen $cell
-    set after [get_property [get_pins $name] slack_min]
+    set after [get_property $pin slack_min]
     if {$after >= $hold_margin} {
       break
     }
   }
-  set after_setup [get_property [get_pins $name] slack_max]
+  set after_setup [get_property $pin slack_max]
   lappend edits [list $name $buffer $chosen $slack $after $after_setup]
   puts [format "ECO route: %s %.1f ps, %s %s, %.1f ps, setup %.1f ps" $name $slack $buffer $chosen $after $after_setup]
 }
