@@ -217,6 +217,20 @@ What the flow must do
   ``::writing_timing_model`` set to 1. The port file then leaves the driver off
   the clock ports, which would otherwise be counted into every arc, and the
   view keeps the scan paths for the top's shift mode.
+- At the top, give each input pin of a partition copy a transition of at most
+  100 ps at SS. The partition is signed off with a ``BUFx4`` at each input
+  (section Partition port budgets), and its view holds scalar setup and hold
+  values at that drive with no transition limit on the pin, so the top's own
+  timing cannot see a slow edge there, while flat timing does: on
+  ``top-full-12`` the scan input ``u_port3/scan_in[2]`` read 407.6 ps, and
+  the partition's scan-input hold cell behind it took 471.6 ps flat against
+  181.8 ps at the partition's sign-off, the one flat setup miss. The routed
+  ECO puts a ``BUFx6f`` just outside the partition's edge beside each input
+  pin over the limit, on the extraction (``ECO_ROUTE_BLOCK_PIN_SLEW_PS``,
+  ``flow/eco_route.tcl``); 55 of 1,500 pins in ``top-full-15``. A limit on
+  the pins in the view itself, so that the top's design repair sees it from
+  placement on, is the cure at the cause; it changes the views and so every
+  stage of the top, and has not been run.
 
 Exceptions
 ----------

@@ -218,6 +218,15 @@ ECO_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R H
 # slew misses and cost 294.5 ps of setup on an output.
 ECO_ROUTE_REPAIR_DESIGN_cqt_top := 0
 ECO_ROUTE_SLEW_MARGIN := 10
+# Slew limit at the partitions' input pins in the routed ECO, with the
+# buffer that goes beside each pin over it (flow/eco_route.tcl). The
+# partition is signed off with a buffer at each input pin; its scan-input
+# hold cell (HB4xp67) takes about 30 ps more at SS between 40 and 160 ps of
+# input transition, so 100 ps keeps the flat delay of the first cell
+# inside within about 20 ps of the partition's own sign-off.
+ECO_ROUTE_BLOCK_PIN_SLEW_PS_cqt_top := 100
+ECO_ROUTE_BLOCK_PIN_BUFFER := BUFx6f_ASAP7_75t_R
+ECO_ROUTE_BLOCK_PIN_MASTERS := cqt_port
 # Keep-out added around the notch's routing obstructions for the routed
 # ECO's detailed route
 ECO_ROUTE_KEEPOUT_UM := 0.2

@@ -221,13 +221,91 @@ if {$::env(ECO_ROUTE_REPAIR_DESIGN)} {
   report_worst_slack -max -digits 1
 }
 
+# Slew at the partitions' input pins (ECO_ROUTE_BLOCK_PIN_SLEW_PS, where it
+# is set): the partition is signed off with each input driven by a buffer
+# at its pin (its port constraints, section drivers and loads), and its
+# timing view holds scalar checks at that slew, with no slew limit on the
+# pin, so the level's own timing cannot see a slow edge there. On the
+# extraction of top-full-12 the scan input u_port3/scan_in[2] read 407.6 ps
+# at SS after 220 um of channel wire, and the partition's scan-input hold
+# cell behind it took 471.6 ps in flat timing against 181.8 ps at its own
+# sign-off: the one flat setup miss (-13.8 ps). A buffer goes just outside
+# the partition's edge, beside each signal input pin over the limit, so
+# that the partition sees the edge it was signed off with. The SRAMs are
+# left out: their views time each pin over its input transition.
+proc outside_edge {inst x y step} {
+  # The point of the nearest edge of the instance, moved out by step
+  set box [$inst getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+    [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+  set nearest [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+  switch $nearest {
+    0 { return [list [expr {[$box xMin] - $step}] $y] }
+    1 { return [list [expr {[$box xMax] + $step}] $y] }
+    2 { return [list $x [expr {[$box yMin] - $step}]] }
+    3 { return [list $x [expr {[$box yMax] + $step}]] }
+  }
+}
+set pin_edits {}
+if {$::env(ECO_ROUTE_BLOCK_PIN_SLEW_PS) ne ""} {
+  set limit $::env(ECO_ROUTE_BLOCK_PIN_SLEW_PS)
+  set pin_buffer $::env(ECO_ROUTE_BLOCK_PIN_BUFFER)
+  if {[[ord::get_db] findMaster $pin_buffer] eq "NULL"} {
+    error "ECO route: no cell $pin_buffer"
+  }
+  set slow_pins {}
+  set read 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(ECO_ROUTE_BLOCK_PIN_MASTERS)} {
+      continue
+    }
+    foreach pin [get_pins [$inst getName]/*] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+          [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} {
+        continue
+      }
+      incr read
+      if {$slew > $limit} {
+        lappend slow_pins [list [get_full_name $pin] $slew]
+      }
+    }
+  }
+  if {$read == 0} {
+    error "ECO route: no slew read at any partition input pin"
+  }
+  puts "ECO route: $read partition input pins read, [llength $slow_pins] over $limit ps"
+  set index 0
+  foreach entry [lsort -real -decreasing -index 1 $slow_pins] {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "ECO route: partition pin $name has no shape"
+    }
+    lassign [outside_edge [$iterm getInst] $x $y $dbu] x y
+    incr index
+    set inserted [insert_buffer -buffer_cell $pin_buffer -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name pin_eco_$index -net_name pin_eco_${index}_net]
+    set after [get_property $pin slew_max]
+    lappend pin_edits [list $name [get_full_name $inserted] $pin_buffer $slew $after]
+    puts [format "ECO route: %s %.1f ps, %s, %.1f ps (estimate)" $name $slew [get_full_name $inserted] $after]
+  }
+}
+
 # Hold misses on the timer now: the load pins under the margin, read to
 # names first, since an edit invalidates the paths
 set misses {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 \
     -endpoint_path_count 1 -sort_by_slack -slack_max $hold_margin] {
   set pin [get_property $path_end endpoint]
-  lappend misses [list [get_full_name $pin] [get_property $path_end slack]]
+  lappend misses [list [get_full_name $pin] [get_property $path_end slack] $pin]
 }
 puts "ECO route: [llength $misses] endpoints under the hold margin of $hold_margin ps"
 
@@ -238,18 +316,20 @@ set edits {}
 set skipped {}
 set index 0
 foreach miss $misses {
-  lassign $miss name slack
+  lassign $miss name slack endpoint
   # A load pin of a cell, or an output port of the level, whose delay cell
-  # goes on the port's net between its driver and the port
+  # goes on the port's net between its driver and the port; a port is
+  # timed on its pin from the path, since the timer keeps no slack on the
+  # port object
   set pin [get_pins -quiet $name]
   set port ""
   if {$pin eq ""} {
-    set port [get_ports -quiet $name]
-    if {$port eq ""} {
+    set port [[ord::get_db_block] findBTerm $name]
+    if {$port eq "NULL"} {
       error "ECO route: no pin or port $name"
     }
-    set pin $port
-    if {[get_property $port direction] ne "output"} {
+    set pin $endpoint
+    if {[$port getIoType] ne "OUTPUT"} {
       lappend skipped "$name: not an output port"
       continue
     }
@@ -264,11 +344,11 @@ foreach miss $misses {
     continue
   }
   if {$port ne ""} {
-    set sta_net [get_nets -of_objects $port]
+    set db_net [$port getNet]
+    set sta_net [get_nets [$db_net getName]]
   } else {
-    set sta_net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   }
-  set db_net [sta::sta_to_db_net $sta_net]
   set driver ""
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -295,7 +375,7 @@ foreach miss $misses {
       lappend skipped "$name: port net [$db_net getName] has other loads"
       continue
     }
-    lassign [[lindex [$db_net getBTerms] 0] getFirstPinLocation] found x y
+    lassign [$port getFirstPinLocation] found x y
     if {!$found} {
       error "ECO route: port $name has no placed pin"
     }
@@ -410,6 +490,12 @@ check_supplies
 
 # Edits as placed, timed on the extraction and the placement's estimate of
 # the new nets
+set channel [open $reports/eco_route_pin_edits.txt w]
+puts $channel "# partition input pin, buffer, master, slew before (ps, extraction), after (estimate)"
+foreach edit $pin_edits {
+  puts $channel [join $edit " "]
+}
+close $channel
 set channel [open $reports/eco_route_edits.txt w]
 puts $channel "# load pin, delay cell, master, hold slack before (ps), after (estimate), setup after (estimate)"
 foreach edit $edits {
