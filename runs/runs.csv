@@ -96,3 +96,6 @@ top-full-14 cts,cqt_top,cts,3.9,0.0,,9.6,,,8910.4,46.7,52743,top-full-14.rst
 top-full-14 groute,cqt_top,global_route probe before repair (stopped; 10 slew and capacitance misses against 204 on top-full-12's clock database),-155.3,,,,0,,,,,top-full-14.rst
 port-full-6 final,cqt_port,final (release 1.0 from a fresh clone; every database as port-full-5),16.8,0,16.8,5.4,,0,4579,54.3,26345,release-1.0.rst
 top-full-13 final,cqt_top,final (release 1.0 from a fresh clone; every database as top-full-12),25.2,0.0,,3.8,,0,9597.2,47.1,57062,release-1.0.rst
+top-full-15 route,cqt_top,route (write-data port buffers at the partitions' north edges; placement and clock stage of top-full-14),10.2,0.0,,6.1,0,0,9020.7,46.7,53823,top-full-15.rst
+top-full-15 eco,cqt_top,eco (swap ECO),25.3,0.0,,-10.0,,0,9020.7,46.7,53823,top-full-15.rst
+top-full-15 final,cqt_top,final (routed ECO with partition-pin buffers and port delay cells; second swap ECO),-1.2,-1.2,,5.1,,0,9030.1,46.7,53902,top-full-15.rst
