@@ -57,11 +57,15 @@ PORT_BUFFERS_AT_PINS_cqt_port := 0
 PORT_BUFFERS_AT_PINS_cqt_top  := 1
 # The buffer of a south pin under a partition that the partition does not
 # drive (the write-data outputs) stands at the partition's north edge and
-# drives the pin over the partition on M7 (flow/global_place.tcl). On at the
-# top since run top-full-15 (runs/top-full-14.rst gives the global-route
-# trial that chose it; release 1.0 had it off); the partition has no such pin.
+# drives the pin over the partition on M7 (flow/global_place.tcl). Off: run
+# top-full-15 had it on and cut the slew misses at sign-off from 647 to 24
+# pins, but its new clock tree put two port registers 83 ps after the port
+# registers' mean (the sign-off's clocks check) and flat skew to 124.7 ps,
+# and 31 write-data outputs missed setup by up to 43.1 ps on a 155 um wire
+# that the router did not take to M7 (runs/top-full-15.rst). The partition
+# has no such pin.
 PORT_BUFFERS_BEYOND_BLOCKS_cqt_port := 0
-PORT_BUFFERS_BEYOND_BLOCKS_cqt_top  := 1
+PORT_BUFFERS_BEYOND_BLOCKS_cqt_top  := 0
 PORT_BUFFER_BEYOND_BLOCKS := BUFx6f
 
 # Clock tree and timing repair
