@@ -227,7 +227,8 @@ What the flow must do
   181.8 ps at the partition's sign-off, the one flat setup miss. The routed
   ECO puts a ``BUFx6f`` just outside the partition's edge beside each input
   pin over the limit, on the extraction (``ECO_ROUTE_BLOCK_PIN_SLEW_PS``,
-  ``flow/eco_route.tcl``); 55 of 1,500 pins in ``top-full-15``. A limit on
+  ``flow/eco_route.tcl``); 51 of 1,500 pins in ``top-full-16``, after which
+  flat timing passes at SS and FF in both modes. A limit on
   the pins in the view itself, so that the top's design repair sees it from
   placement on, is the cure at the cause; it changes the views and so every
   stage of the top, and has not been run.

@@ -246,33 +246,34 @@ Open items
 ----------
 
 The block is not signed off at the top level. The last sign-off run of the
-top (``top-signoff-8``, on run ``top-full-12``) ends ``SIGNOFF OPEN`` with
-29 checks passed, timing, routing, clocks, DRC, LVS and IR among them, and
-leaves these open, the first two rows of ``signoff/pending``; the partition
-is signed off (``port-signoff-2``).
+top (``top-signoff-11``, on run ``top-full-16``) ends ``SIGNOFF OPEN`` with
+28 checks passed, timing, routing, clocks, DRC, LVS and IR among them, and
+leaves electrical open, the row of ``signoff/pending``; the partition is
+signed off (``port-signoff-5``).
 
 =========================  ==================================================
 Item                       Best figure and what it means for the parent
 =========================  ==================================================
-slew at the top            647 pins over 320 ps at SS, worst 0.833 ns, on
+slew at the top            646 pins over 320 ps at SS, worst 0.822 ns, on
                            nets that run down the channels between the strip
                            and the south margin with no repeater on the way,
-                           and 12 hold buffers over the 23.04 fF capacitance
+                           and 11 hold buffers over the 23.04 fF capacitance
                            limit; their timing passes at every corner, but
                            the slew and capacitance limits do not
-flat timing                func setup at SS -13.8 ps on one path, from the
-                           test port ``scan_in[22]`` into P3, through the
-                           partition's scan-input hold cell, which the slow
-                           slew above makes slower; the test ports carry
-                           data only in shift, where the path passes
 partition scan inputs      hold cells from a 0 ps minimum input delay, which
                            a 100 ps budget would remove; the partition would
                            be signed off again
-write mix                  half the headers writes give 1,134.4 M requests/s
+write mix                  half the headers writes give 1,133.9 M requests/s
                            (section Ready and credits)
 =========================  ==================================================
 
-Flat timing passes at SS and FF in both modes on every path but that one
-(``make checks`` on ``top-signoff-8``), and on every path of the functional
-ports, so none of these items is a timing failure at the block's
-functional ports.
+Flat timing passes at SS and FF in both modes on every path (``make
+checks`` on ``top-signoff-11``), so none of these items is a timing
+failure.
+
+The top's own Liberty views, like the partition's, carry no transition
+limit on their input pins, while the top is signed off with a ``BUFx4`` at
+each input (its port constraints): the parent should give each input an
+edge of that order. Inside the block the routed ECO buffers each
+partition input pin whose slew exceeds 100 ps at SS for the same reason
+(*Constraints*, section What the flow must do).

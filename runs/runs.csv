@@ -99,3 +99,5 @@ top-full-13 final,cqt_top,final (release 1.0 from a fresh clone; every database 
 top-full-15 route,cqt_top,route (write-data port buffers at the partitions' north edges; placement and clock stage of top-full-14),10.2,0.0,,6.1,0,0,9020.7,46.7,53823,top-full-15.rst
 top-full-15 eco,cqt_top,eco (swap ECO),25.3,0.0,,-10.0,,0,9020.7,46.7,53823,top-full-15.rst
 top-full-15 final,cqt_top,final (routed ECO with partition-pin buffers and port delay cells; second swap ECO),-1.2,-1.2,,5.1,,0,9030.1,46.7,53902,top-full-15.rst
+top-full-16 eco_route,cqt_top,routed ECO (buffers at 51 partition input pins over 100 ps; 107 delay cells; new detailed route),,,,,,0,,,,top-full-16.rst
+top-full-16 final,cqt_top,final (second swap ECO on the routed ECO),25.0,0.0,,2.5,,0,9604.6,47.1,57113,top-full-16.rst
