@@ -138,7 +138,7 @@ $(BUILD)/%/routed.odb: $(BUILD)/%/route.md5
 
 # Timing ECO on extracted parasitics
 $(BUILD)/%/eco.md5: $(BUILD)/%/routed.odb FORCE
-	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_STEPS_$*))
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/flavours.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_STEPS_$*))
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/eco.md5
 	$(call openroad_stage,$*,eco,slow fast,ECO_FROM=routed ECO_TO=eco ECO_STEPS=$(ECO_STEPS_$*) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$*))
@@ -171,11 +171,21 @@ $(BUILD)/%/eco_route.odb: $(BUILD)/%/eco_route.md5
 
 # The swap ECO once more, on the routed ECO's database (the top)
 $(BUILD)/%/eco_final.md5: $(BUILD)/%/eco_route.odb FORCE
-	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_STEPS_$*))
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/flavours.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_STEPS_$*))
 
 $(BUILD)/%/eco_final.odb: $(BUILD)/%/eco_final.md5
 	$(call openroad_stage,$*,eco,slow fast,ECO_FROM=eco_route ECO_TO=eco_final ECO_STEPS=$(ECO_STEPS_$*) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$*),eco_final)
 	$(call openroad_stage,$*,eco_apply,slow,ECO_FROM=eco_route ECO_TO=eco_final,eco_final_apply)
+
+# Clock ECO on the second swap ECO's database (the top): flavour swaps of
+# the clock cells in front of port registers whose fast-corner arrival
+# lies beyond ECO_PORT_SKEW_PS of their mean (flow/eco_clock.tcl)
+$(BUILD)/%/eco_clock.md5: $(BUILD)/%/eco_final.odb FORCE
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/eco_clock.tcl $(FLOW_DIR)/flavours.tcl $(FLOW_DIR)/clock_balance.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/extract.tcl,$(REPAIR_VT) $(ECO_SETUP_MARGIN_PS_$*) $(ECO_HOLD_MARGIN_PS) $(ECO_ROUNDS) $(ECO_PORT_SKEW_PS) $(ECO_PORT_SKEW_SKIP))
+
+$(BUILD)/%/eco_clock.odb: $(BUILD)/%/eco_clock.md5
+	$(call openroad_stage,$*,eco_clock,slow fast,ECO_FROM=eco_final ECO_TO=eco_clock ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS_$*))
+	$(call openroad_stage,$*,eco_apply,slow,ECO_FROM=eco_final ECO_TO=eco_clock,eco_clock_apply)
 
 # Fill, final database, netlist and GDS, from the database that FINISH_FROM
 # names for the level (flow/config.mk)

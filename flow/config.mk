@@ -209,7 +209,10 @@ GLOBAL_ROUTE_ARGS_cqt_top  := -congestion_iterations 30 -allow_congestion -verbo
 # The top finishes from a second swap ECO (eco_final) on its routed ECO
 # (flow/eco_route.tcl), which works on the database of the stage that takes
 # out supply vias without enclosure (flow/vias.tcl); the partition finishes
-# from its swap ECO.
+# from its swap ECO. FINISH_FROM_cqt_top=eco_clock on make's command line
+# adds the clock ECO of flow/eco_clock.tcl after the second swap ECO: it is
+# off, since in top-full-19 its swaps narrowed the port registers' skew by
+# 1.7 ps only, and no sign-off has run on it (runs/top-full-19.rst).
 FINISH_FROM_cqt_port ?= eco
 FINISH_FROM_cqt_top  ?= eco_final
 # The top's setup margin is larger: its flow constraints put
@@ -222,6 +225,14 @@ ECO_SETUP_MARGIN_PS_cqt_top  := 25
 ECO_HOLD_MARGIN_PS  := 5
 ECO_ROUNDS          := 20
 export ECO_HOLD_MARGIN_PS ECO_ROUNDS
+# Clock ECO: the port registers' clock arrivals at FF within this distance
+# of their mean. The sign-off's port-skew limit is 58.8 ps (5% of the
+# period); the flow's extraction read the skew of top-full-19 0.3 ps under
+# the sign-off's (60.1 against 60.4 ps). The test controls, resets and scan
+# ports make no port register.
+ECO_PORT_SKEW_PS   := 45
+ECO_PORT_SKEW_SKIP := scan_en test_mode scan_in* scan_out* core_rst_n ring_rst_n
+export ECO_PORT_SKEW_PS ECO_PORT_SKEW_SKIP
 # Delay cells of the routed ECO, tried in this order at each load pin
 # until its hold meets the margin
 ECO_DELAY_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -26,30 +26,7 @@ extract_layout
 
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
-set flavours {R L SL}
-set allowed {}
-foreach vt {R L SL} name {RVT LVT SLVT} {
-  if {[lsearch $::env(REPAIR_VT) $name] >= 0} {
-    lappend allowed $vt
-  }
-}
-
-# The same cell one flavour faster (step 1) or slower (step -1), or ""
-proc flavour_of {master step} {
-  global flavours allowed
-  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
-    return ""
-  }
-  set index [expr {[lsearch $flavours $vt] + $step}]
-  if {$index < 0 || $index >= [llength $flavours]} {
-    return ""
-  }
-  set other [lindex $flavours $index]
-  if {[lsearch $allowed $other] < 0 || [[ord::get_db] findMaster $stem$other] eq "NULL"} {
-    return ""
-  }
-  return $stem$other
-}
+source $::env(FLOW_DIR)/flavours.tcl
 
 # Data-path instances of a path, from its end back to its start register,
 # without the clock network
