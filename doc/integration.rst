@@ -254,21 +254,29 @@ Open items
 
 The block is not signed off at the top level. The partition of the
 present RTL is signed off (``port-signoff-6``). The top of the present RTL
-has no sign-off run yet. The last one, on the RTL before the readies
-became registers (``top-signoff-11``, on run ``top-full-16``), ended
-``SIGNOFF OPEN`` with 28 checks passed, timing, routing, clocks, DRC, LVS
-and IR among them, and left electrical open, the row of
-``signoff/pending``. The figures below are of that run.
+(``top-signoff-12``, on run ``top-full-19``) ended ``SIGNOFF FAIL`` with 28
+checks passed, timing, routing, DRC, LVS and IR among them: clocks failed
+and electrical is open, the row of ``signoff/pending``. The figures below
+are of that run.
 
 =========================  ==================================================
 Item                       Best figure and what it means for the parent
 =========================  ==================================================
-slew at the top            646 pins over 320 ps at SS, worst 0.822 ns, on
+port registers' clock      60.4 ps at FF for six input registers of the
+skew                       second request lane, over the 58.8 ps limit
+                           (45.4 ps at SS, 53.4 ps at TT); the port timing
+                           itself passes at every corner
+flat clock skew            112.1 ps at SS and 126.2 ps at FF over the
+                           100 ps target, between the request lanes' FIFO
+                           registers (latest) and SRAM and register-file
+                           clock pins (earliest); timing passes flat at
+                           every corner with it
+slew at the top            636 pins over 320 ps at SS, worst 0.891 ns, on
                            nets that run down the channels between the strip
-                           and the south margin with no repeater on the way,
-                           and 11 hold buffers over the 23.04 fF capacitance
-                           limit; their timing passes at every corner, but
-                           the slew and capacitance limits do not
+                           and the south margin with no repeater on the way;
+                           their timing passes at every corner, but the slew
+                           limit does not. No pin is over the capacitance
+                           limit.
 partition scan inputs      hold cells from a 0 ps minimum input delay, which
                            a 100 ps budget would remove; the partition would
                            be signed off again
@@ -278,7 +286,7 @@ write mix                  half the headers writes give at most 1,133 M
 =========================  ==================================================
 
 Flat timing passes at SS and FF in both modes on every path (``make
-checks`` on ``top-signoff-11``), so none of these items is a timing
+checks`` on ``top-signoff-12``), so none of these items is a timing
 failure.
 
 The top's own Liberty views, like the partition's, carry no transition

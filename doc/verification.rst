@@ -842,17 +842,19 @@ Not run and not tested
   after it, and on ``732b4f9`` all 13 fell at the assertion. The copy is not
   kept.
 - The gate-level runs (gatesim) with the bench that adds ``reset_edges``
-  passed 24 of 24 on the partition's synthesized and final netlists of
-  ``port-full-7`` (``port-signoff-6``). They have not been run at the top,
-  whose final netlist of the present RTL does not exist yet.
+  passed 24 of 24 on the synthesized and final netlists of both levels
+  (``port-signoff-6`` on ``port-full-7``, ``top-signoff-12`` on
+  ``top-full-19``).
 - The checks added for the mutants (section Mutants) have run through the
   sign-off command's bench, mutant and coverage checks in CI (commit
   ``4865f37``), and through its gate-level runs on the synthesized and final
   netlists of ``port-full-5`` and ``top-full-12`` (``signoff run ... --only
   gatesim`` at both levels, 24 of 24 items each).
-- The flat checks and the top's scan shift run on final netlists, because the
-  top has no final database yet. The flat checks have run only on their bad
-  inputs and on the partition read as its own top.
+- The flat checks and the top's scan shift run on final netlists only.
+  Their last run was on ``top-full-19`` (``make signoff``): flat timing,
+  shares, reset paths and the scan shift through 25 chains passed, and the
+  flat clock check failed on the top's clock skew (*Integration notes*,
+  section Open items).
 - Scan: ``scan_en`` and ``test_mode`` stay 0 in every run of the functional
   bench, and the scan shift run does not capture.
 - The taps in reset: reports sent while a partition is in reset are not

@@ -212,7 +212,7 @@ GLOBAL_ROUTE_ARGS_cqt_top  := -congestion_iterations 30 -allow_congestion -verbo
 # from its swap ECO. FINISH_FROM_cqt_top=eco_clock on make's command line
 # adds the clock ECO of flow/eco_clock.tcl after the second swap ECO: it is
 # off, since in top-full-19 its swaps narrowed the port registers' skew by
-# 1.7 ps only, and no sign-off has run on it (runs/top-full-19.rst).
+# 1.6 ps only, and no sign-off has run on it (runs/top-full-19.rst).
 FINISH_FROM_cqt_port ?= eco
 FINISH_FROM_cqt_top  ?= eco_final
 # The top's setup margin is larger: its flow constraints put

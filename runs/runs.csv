@@ -115,4 +115,5 @@ top-full-19 place,cqt_top,place (readies from registers; router's own capacities
 top-full-19 cts,cqt_top,cts,0.3,0.0,,9.3,,,9422.1,47.0,55385,top-full-19.rst
 top-full-19 groute,cqt_top,global_route (after setup and hold repair),-43.6,-334.5,,10.0,0,,9526.7,47.0,56385,top-full-19.rst
 top-full-19 eco,cqt_top,eco (swap ECO on the extraction; 632 slew misses at SS on the via stage's extraction),25.4,0.0,,-2.5,,0,9526.7,47.0,56385,top-full-19.rst
-top-full-19 eco_route,cqt_top,routed ECO (49 partition-pin buffers and 9 delay cells; stopped in its detailed route by the session's end),,,,,,,,,,top-full-19.rst
+top-full-19 eco_route,cqt_top,routed ECO (49 partition-pin buffers and 9 delay cells; detailed route of the die from the guides after a restart),,,,,,0,,,,top-full-19.rst
+top-full-19 final,cqt_top,final (second swap ECO on the routed ECO; top-signoff-12 SIGNOFF FAIL on clocks with electrical open),8.4,0.0,,4.9,,0,9534.4,47.1,56443,top-full-19.rst

@@ -13,36 +13,38 @@ queues.
 
 <img src="runs/top-full-11-clock.png" width="420" alt="cqt_top clock nets, run top-full-11">
 
-*The top's clock nets (run `top-full-11`, whose clock tree `top-full-12` and `top-full-16`
-keep): the `core_clk` trunk (red) along the strip above the four
-partitions, the `ring_clk` trunks (magenta) down the channels to the
-partitions' west pins, the top's tree (yellow) over the north-west quarter
-and the eight write-data SRAMs (cyan). The routed top of `top-full-16` is
-in `runs/top-full-16.png`, the partition of the present RTL in
-`runs/port-full-7.png`.*
+*The top's clock nets (run `top-full-11`): the `core_clk` trunk (red)
+along the strip above the four partitions, the `ring_clk` trunks (magenta)
+down the channels to the partitions' west pins, the top's tree (yellow)
+over the north-west quarter and the eight write-data SRAMs (cyan). The
+routed top of the present RTL is in `runs/top-full-19.png`, its partition
+in `runs/port-full-7.png`.*
 
 ## Targets and results
 
 The head's RTL makes every ready a register of its own clock (commit
-`b2ba9bf`), so both levels were built again from it, from an empty
-`build/` by `make THREADS=12 signoff` (record `runs/top-full-19.rst`).
+`b2ba9bf`). Both levels were built from it from an empty `build/` by
+`make THREADS=12 signoff`, a second `make THREADS=12 signoff` on the same
+`build/` finishing the top after the first was stopped (runs
+`port-full-7` and `top-full-19`, record `runs/top-full-19.rst`, flow of
+commit `2971ed7`). The figures below are from those runs. The head's flow
+adds a clock ECO stage that is off (`flow/eco_clock.tcl`) and moves the
+swap ECO's flavour list into `flow/flavours.tcl`; after the move the swap
+ECO stages of both levels wrote the same databases, byte for byte, as in
+those runs.
 
-- The partition `cqt_port` of the head is **signed off**: `SIGNOFF PASS
-  cqt_port: 29 passed` (`port-signoff-6`, on run `port-full-7`).
-- The top `cqt_top` of the head is **not built yet**. Run `top-full-19`
-  of the same build was taken through its routing stage (0 router markers), the swap ECO and
-  the routed ECO's edit step, and stopped in the routed ECO's detailed
-  route when the session's time ran out; on the extraction of its routed
-  database it has 632 slew misses at SS and no capacitance miss. No
-  final database of the head's top exists, so it has not been timed at
-  sign-off, checked or signed off, and the flat checks have not run on it.
-- The top figures in the table below are therefore those of `top-full-16`
-  and `top-signoff-11`: the RTL before the readies became registers, with
-  the partition of `port-full-5`, built by the flow of commit `175bf25`.
-  The head's top flow has the same settings as that one (the global
-  router's own capacities), but its partition and its top netlist differ,
-  so none of those figures is the head's. That last top sign-off ended
-  `SIGNOFF OPEN cqt_top: 28 passed; open: electrical`.
+- The partition `cqt_port` is **signed off**: `SIGNOFF PASS cqt_port: 29
+  passed` (`port-signoff-6`, and again `port-signoff-7` with the same
+  figures).
+- The top `cqt_top` is **not signed off**: `SIGNOFF FAIL cqt_top (not
+  signed off): 28 passed; failed: clocks; open: electrical`
+  (`top-signoff-12`). Six port registers of one home-agent request lane
+  clock 60.4 ps after the port registers' mean at FF, over the 58.8 ps
+  limit, and 636 pins miss the slew limit at SS. The project's flat clock
+  check fails too (skew 112.1 ps at SS and 126.2 ps at FF, over 100 ps),
+  on the same lanes' registers. Timing, routing, LVS, DRC on the deck's
+  windows, IR, the bench, mutants and coverage pass at the top, and so do
+  the flat timing, shares and reset-path checks.
 
 The table gives the specification's targets against what has been
 measured, with the run behind each figure (records in `runs/`). "Sign-off"
@@ -50,24 +52,27 @@ means the `signoff` command's own figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, four ports | 1700 M requests/s | 1700.7 | sign-off bench of the head, `port-signoff-6` |
-| One port from a non-empty window | 850 M requests/s | 850.3 | sign-off bench of the head, `port-signoff-6` |
-| Half the headers writes | (no target) | 1133.9 M requests/s with the writes of each lane sent to the four ports in turn, at the bound of the data lanes' credit loop; writes spread at random over the ports reach less (*Interface*, Home-agent interface) | sign-off bench of the head, `port-signoff-6` |
-| Testbench on RTL and netlists | every run passes | 16 of 16 bench items at both levels on the head; 24 of 24 gate-level runs on the partition's synthesized and final netlists | `port-signoff-6`, CI |
-| Coverage, lines and branches | 90% | partition 99.6% / 99.1%, top 99.5% / 99.1% | `port-signoff-6`, CI |
-| Mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 19, top 28 / 20 | `port-signoff-6`, CI |
+| Sustained throughput, four ports | 1700 M requests/s | 1700.7 | sign-off bench, `port-signoff-6`, `top-signoff-12` |
+| One port from a non-empty window | 850 M requests/s | 850.3 | sign-off bench, `port-signoff-6`, `top-signoff-12` |
+| Half the headers writes | (no target) | 1133.9 M requests/s with the writes of each lane sent to the four ports in turn, at the bound of the data lanes' credit loop; writes spread at random over the ports reach less (*Interface*, Home-agent interface) | sign-off bench, `port-signoff-6` |
+| Testbench on RTL and netlists | every run passes | 16 of 16 bench items at both levels; 24 of 24 gate-level runs at each level on the synthesized and final netlists | `port-signoff-6`, `top-signoff-12` |
+| Coverage, lines and branches | 90% | partition 99.6% / 99.1%, top 99.5% / 99.1% | `port-signoff-6`, `top-signoff-12` |
+| Mutants, all / control | 26 of 30 / 14 of 20 | partition 27 / 19, top 28 / 20 | `port-signoff-6`, `top-signoff-12` |
 | Partition sign-off | SIGNOFF PASS | **PASS**, 29 checks | `port-signoff-6` |
 | Partition setup and hold | slack >= 0 at SS and FF | setup +6.6 ps at SS, hold +5.2 ps at FF | `port-signoff-6` |
 | Partition slew and capacitance | at most 320 ps, 23.04 fF | 0 pins over; worst 307.9 ps, 14.97 fF at SS | `port-signoff-6` |
 | Partition utilization | 54% | 54.3% | `port-full-7` |
 | Partition IR drop | at most 1.0% (this level's share) | VSS 0.70%, VDD 0.68% | `port-signoff-6` |
-| Partition scan shift | every chain shifts | 5 of 5 on its final netlist; four-state check of the head passes (69,814 checks) | `make scan-shift-port`, `make xcheck` on `port-full-7` |
-| Raw resets reach only the synchronizers | (constraints' reason) | passes on the head's synthesized netlists of both levels, 20 synchronizer flops; 6 output ports reached on those of `732b4f9` | `make reset-paths`, CI |
-| Top sign-off | SIGNOFF PASS | not run on the head; OPEN before the mend, 28 checks passing, electrical open | `top-signoff-11` |
-| Top setup, SS | slack >= 0 | registers +29.3 ps, outputs +30.3 ps, before the mend | `top-signoff-11` |
-| Top hold, FF | slack >= 0 | +2.5 ps, before the mend | `top-signoff-11` |
-| Top slew | at most 320 ps | 646 pins over at SS, worst 0.822 ns, and 11 hold buffers over 23.04 fF, before the mend (open) | `top-signoff-11` |
-| Flat timing and flat clock | closed at SS and FF, skew at most 100 ps, insertion at most 595 ps | closed before the mend: func SS setup +16.8 ps, FF hold +2.5 ps, skew 89.8 ps at SS, insertion up to 536.5 ps | `make checks` on `top-signoff-11` |
+| Scan shift | every chain shifts | 25 of 25 chains through both levels on the final netlists, 5 of 5 on the partition alone; four-state check passes (69,814 checks) | `make scan-shift`, `make xcheck` on `port-full-7`, `top-full-19` |
+| Raw resets reach only the synchronizers | (constraints' reason) | passes on the final netlists, 20 synchronizer flops; 6 output ports reached on the synthesized netlists of `732b4f9` | `make reset-paths` on `top-signoff-12`, CI |
+| Top sign-off | SIGNOFF PASS | **FAIL**: 28 checks passing, clocks failed, electrical open | `top-signoff-12` |
+| Top setup, SS | slack >= 0 | registers +5.8 ps, outputs +36.7 ps | `top-signoff-12` |
+| Top hold, FF | slack >= 0 | +5.0 ps | `top-signoff-12` |
+| Top port registers' clock skew | at most 58.8 ps | 45.4 ps at SS, 53.4 ps at TT, 60.4 ps at FF (6 of 1,832 over; failed) | `top-signoff-12` |
+| Top slew and capacitance | at most 320 ps, 23.04 fF | 636 pins over 320 ps at SS, worst 0.891 ns (open); 0 pins over 23.04 fF, worst 20.89 fF | `top-signoff-12` |
+| Top IR drop | at most 2% | VSS 1.41%, VDD 1.11% | `top-signoff-12` |
+| Flat timing | closed at SS and FF | func SS setup +6.6 ps, hold +7.1 ps; FF hold +5.0 ps; shift mode passes | `make checks` on `top-signoff-12` |
+| Flat clock | skew at most 100 ps, insertion at most 595 ps | skew 112.1 ps at SS, 126.2 ps at FF (failed); insertion up to 556.2 ps at SS | `make checks` on `top-signoff-12` |
 
 ## What is closed and what is open
 
@@ -75,36 +80,49 @@ Closed on the head:
 
 - The specification (`doc/`), the two protocol models (`make model`), the
   RTL of both levels and the self-checking testbench, with every run
-  passing at both levels on the RTL, and on the partition's synthesized and
-  final netlists started from random register values.
+  passing at both levels on the RTL and on the synthesized and final
+  netlists started from random register values.
 - The readies: every ready is a register of its own clock, the bench's
   `+test=reset_edges` checks that none changes before the next edge of its
   clock after a reset is asserted between edges (it fails on `732b4f9`),
-  and the reset-path check finds no path from a raw reset to an output.
+  and the reset-path check finds no path from a raw reset to an output, on
+  the synthesized and on the final netlists.
 - Coverage and mutants at both levels, in CI and in the sign-off runs.
 - The partition, from synthesis to GDS through `make` (run `port-full-7`),
   signed off: `SIGNOFF PASS cqt_port: 29 passed` (`port-signoff-6`), with
   its scan shift and the four-state check.
+- Scan shift through all 25 chains of the top's final netlist.
+- The top's timing at every corner and mode, routing (0 router markers),
+  LVS, DRC on the deck's windows and IR (`top-signoff-12`), and the flat
+  timing, shares and reset-path checks across both levels.
 
 Open:
 
-- The head's top (`top-full-19`): its routed ECO, second swap ECO and final stage did not run, so it has
-  no final database. Its sign-off, the flat timing,
-  flat clock, shares and reset-path checks on the final netlists, the top's
-  scan shift and its gate-level runs remain to be run. `make signoff` runs
-  all of them from the committed files.
-- Top slew and capacitance (`cqt_top:electrical`, the row of
-  `signoff/pending`): 646 pins over 320 ps at SS and 11 hold buffers over
-  the capacitance limit in `top-signoff-11`, on nets that run over 100 um
-  down a channel between the strip and the south margin. Six attempts
-  missed (records `runs/top-full-8.rst`, `-9`, `-12`, `-15`, `-17` and
-  `-18`). The last two gave the global router more of M7: M7 -1.0
-  (`top-full-17`) did not converge in the detailed route, and M7 -0.5
-  with half the M7 tracks beside the partitions obstructed for the global
-  router (`top-full-18`) left 183 slew misses on the routed extraction but
-  three M6 shorts at partition ring pins. The flow keeps the router's own
-  capacities; both settings stay in `flow/layers.tcl` for trials and for
-  the layer probe (`make layer-probe`).
+- Top clock skew (`cqt_top:clocks`, failed): six port registers of
+  `g_request[1].u_ha_ingress` sit 60.4 ps after the port registers' mean at
+  FF (limit 58.8 ps), and the flat clock skew is 112.1 ps at SS and
+  126.2 ps at FF (limit 100 ps), from the FIFO registers of both request
+  lanes. The clock stage's balance, which judges the leaves at SS on
+  placement estimates and can only delay early leaves, reported the FIFO
+  leaves late, and the six port registers sit behind two delay buffers
+  that it added. A clock ECO of flavour swaps on the routed database
+  (`flow/eco_clock.tcl`, off) narrowed the port skew by 1.6 ps only, since
+  the clock gates above are SLVT already; the mend belongs in the clock
+  stage (`runs/top-full-19.rst`, section Clock skew at the home-agent
+  ingress). `top-full-16`, on the RTL before the readies became registers,
+  passed both.
+- Top slew (`cqt_top:electrical`, the row of `signoff/pending`): 636 pins
+  over 320 ps at SS in `top-signoff-12`, on nets that run over 100 um down
+  a channel between the strip and the south margin; no capacitance miss
+  is left. Six attempts missed (records `runs/top-full-8.rst`, `-9`,
+  `-12`, `-15`, `-17` and `-18`). The last two gave the global router
+  more of M7: M7 -1.0 (`top-full-17`) did not converge in the detailed
+  route, and M7 -0.5 with half the M7 tracks beside the partitions
+  obstructed for the global router (`top-full-18`) left 183 slew misses on
+  the routed extraction but three M6 shorts at partition ring pins. The
+  flow keeps the router's own capacities; both settings stay in
+  `flow/layers.tcl` for trials and for the layer probe (`make
+  layer-probe`).
 - DRC passes on the windows that the sign-off's deck draws; the whole die
   was not run.
 - The partition's scan inputs carry hold cells that their 0 ps minimum
@@ -133,8 +151,8 @@ THREADS=12 signoff` (4 h 59 min) and `make handoff`, and signed off with
 
 - Every stage database of both levels came out byte for byte the same as
   those of `port-full-5` and `top-full-12`; its sign-off runs gave the
-  figures of `port-signoff-2` and `top-signoff-8` (the top's figures
-  above are those of the later `top-full-16`).
+  figures of `port-signoff-2` and `top-signoff-8` (the figures above are
+  those of the later `port-full-7` and `top-full-19`).
 - The partition passes the release bars: `SIGNOFF PASS cqt_port: 29
   passed` (`port-release-1`).
 - The top does not: `SIGNOFF FAIL cqt_top: 29 passed; failed: electrical`
@@ -198,7 +216,9 @@ clock, share and reset-path checks (`make checks`), the scan shift simulation th
 pass. Stage targets: `make synth`, `make place`, `make route`, `make final`,
 `make views`, `make pictures`, `make layer-probe` (the top's global route
 alone on its clock-stage database, with the layer settings given), and
-`make model` for the protocol models.
+`make model` for the protocol models. `make FINISH_FROM_cqt_top=eco_clock`
+adds the clock ECO of `flow/eco_clock.tcl` to the top ahead of its final
+stage; the flow leaves it off.
 `make handoff HANDOFF_RUN_cqt_port=<run> HANDOFF_RUN_cqt_top=<run>` writes
 the integration views of the final databases to `build/handoff/`.
 Build output goes to `build/`, which may be a link to a folder outside the
