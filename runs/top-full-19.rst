@@ -167,6 +167,15 @@ two home-agent request lanes (``g_request[0]`` and ``g_request[1]``
   balance only delays early leaves, so late ones stay where the tree
   builder hung them. ``top-full-16``, on the RTL before the readies became
   registers, had a flat skew of 89.8 ps at SS and 80.6 ps at FF.
+- The clock paths, read from the final database: each entry clock gate of
+  a request lane (``u_entry_gate``) hangs one buffer level below the
+  input clock gate (under ``clkbuf_leaf_23_core_clk``), and behind each
+  gate the tree builder put three levels of ``BUFx12f`` with 2 to 4 loads
+  each (``clkbuf_0_*``, ``clkbuf_2_*``, ``clkbuf_4_*``), then the
+  spread-leaf split's ``BUFx4f`` (``clock_group_*``) in front of 3
+  registers. Every cell on those paths is SLVT already. The six late port
+  registers hang on ``clock_delay_2295`` (``BUFx4f`` LVT) under
+  ``clkbuf_4_7_0`` of the lane's input clock gate.
 
 Trial of a clock ECO on the routed database (``flow/eco_clock.tcl`` of
 commit ``7899502``, run outside ``make`` on ``eco_final.odb`` in a scratch
@@ -192,10 +201,9 @@ already, so no flavour swap closes either failure with margin: the
 port-register skew would sit about 0.1 ps under its limit at sign-off,
 and the flat skew, 12 and 26 ps over, is out of reach. The stage stays
 in the flow switched off (``FINISH_FROM_cqt_top=eco_clock`` on make's
-command line turns it on). The mend belongs in the clock stage: the
-late spread-leaf groups and the delayed leaves of the home-agent ingress
-need faster drivers, or the balance needs a way to move a late leaf,
-judged at FF as well as SS.
+command line turns it on). The mend belongs in the clock stage: fewer
+buffer levels behind the home-agent ingress clock gates, or a balance
+that can move a late leaf, judged at FF as well as SS. Neither was tried.
 
 Result
 ------
