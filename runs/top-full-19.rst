@@ -84,7 +84,6 @@ placement setup -26.2 ps on estimates, clock stage setup +0.3 ps and hold
   worst ``u_port0/scan_in[4]`` at 239.7 ps), 9 endpoints under the 5 ps
   hold margin given a delay cell (the worst -2.5 ps at
   ``g_request[1].u_ha_ingress.input_kept[119]``), 116 nets rerouted.
-
 - Routed ECO, detailed route: the whole die again from the guides, 7,535 s
   at 12 threads (20,855, 3,743, 2,876, 119 and 32 markers after the first
   five iterations, 0 after the 26th), peak 34.8 GB. The extraction step
@@ -101,7 +100,7 @@ The second ``make`` ran the partition's sign-off again before the top's
 Sign-off ``top-signoff-12`` (``signoff run signoff/cqt_top.toml``, 2,580 s,
 most of it in DRC): ``SIGNOFF FAIL cqt_top (not signed off): 28 passed;
 failed: clocks; open: electrical; not applicable: frozen, antenna,
-rebuilt, faults``. Lines from its report:
+rebuilt, faults``. Lines from its report, shortened:
 
 .. code-block:: text
 
@@ -122,7 +121,8 @@ Power 351 mW at TT on the workload run; coverage 99.5% of lines and 99.1%
 of branches. Timing, routing, LVS, DRC, IR and the bench pass.
 
 The project's checks (``make -k checks scan-shift xcheck``, run by the
-same ``make signoff`` on the sign-off's netlists and extraction):
+same ``make signoff`` on the sign-off's netlists and extraction), their
+summary lines shortened:
 
 .. code-block:: text
 
