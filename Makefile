@@ -33,7 +33,7 @@ MACRO_LEFS_cqt_top  := $(KIT_LEF)/fakeram7_64x256.lef $(PORT_VIEWS)/cqt_port.lef
 macro_libs_cqt_port  = $(KIT_LIB)/fakeregfile_128x64.lib
 macro_libs_cqt_top   = $(KIT_LIB)/fakeram7_64x256.lib $(PORT_VIEWS)/cqt_port_$(1).lib
 VIEW_FILES := $(PORT_VIEWS)/cqt_port.lef $(foreach corner,slow fast typical,$(PORT_VIEWS)/cqt_port_$(corner).lib) \
-  $(PORT_VIEWS)/cqt_port_latency.txt
+  $(PORT_VIEWS)/cqt_port_latency.txt $(PORT_VIEWS)/cqt_port_latency_fast.txt
 
 # Kit Liberty, unpacked once for Yosys and ABC
 $(BUILD)/kit/%.lib:
@@ -65,7 +65,8 @@ openroad_env = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
   CTS_LATENCY_ARGS="$(CTS_LATENCY_ARGS_$(1))" DPL_ARGS="$(DPL_ARGS_$(1))" \
   PORT_BUFFERS_AT_PINS=$(PORT_BUFFERS_AT_PINS_$(1)) PORT_BUFFERS_BEYOND_BLOCKS=$(PORT_BUFFERS_BEYOND_BLOCKS_$(1)) PORT_BUFFER_BEYOND_BLOCKS=$(PORT_BUFFER_BEYOND_BLOCKS) CTS_DESIGN_REPAIR=$(CTS_DESIGN_REPAIR_$(1)) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER_$(1)) CTS_BUFFERS="$(CTS_BUFFERS_$(1))" CLOCK_GATE_VT=$(CLOCK_GATE_VT_$(1)) \
   CLOCK_BLOCK_ADVANCE_PS=$(CLOCK_BLOCK_ADVANCE_PS_$(1)) CLOCK_LEAF_SPAN_UM=$(CLOCK_LEAF_SPAN_UM_$(1)) CLOCK_RECENTER_UM=$(CLOCK_RECENTER_UM_$(1)) STATIC_INPUTS="$(STATIC_INPUTS_$(1))" \
-  PORT_LATENCY_FILE=$(PORT_VIEWS)/cqt_port_latency.txt
+  CLOCK_GATE_SPAN_UM=$(CLOCK_GATE_SPAN_UM_$(1)) CLOCK_BALANCE_FAST=$(CLOCK_BALANCE_FAST_$(1)) CLOCK_ROUTE_BALANCE=$(CLOCK_ROUTE_BALANCE_$(1)) \
+  PORT_LATENCY_FILE=$(PORT_VIEWS)/cqt_port_latency.txt PORT_LATENCY_FAST_FILE=$(PORT_VIEWS)/cqt_port_latency_fast.txt
 define openroad_stage
 @mkdir -p $(BUILD)/$(1)/logs
 @echo "$(1): $(or $(5),$(2))"
@@ -121,17 +122,19 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/place.md5
 # Clock tree and timing repair at both corners
 $(BUILD)/%/cts.md5: $(BUILD)/%/placed.odb FORCE
 	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(addprefix $(FLOW_DIR)/,cts.tcl scan.tcl clock_balance.tcl) \
-	  $(if $(filter cqt_top,$*),$(PORT_VIEWS)/cqt_port_latency.txt), \
+	  $(if $(filter cqt_top,$*),$(PORT_VIEWS)/cqt_port_latency.txt $(PORT_VIEWS)/cqt_port_latency_fast.txt), \
 	  $(SRAM_MASTERS) $(CTS_ROOT_BUFFER_$*) $(CTS_BUFFERS_$*) $(CTS_LATENCY_ARGS_$*) $(REPAIR_VT) $(HOLD_MARGIN_PS) $(CLOCK_DELAY_BUFFER) \
 	  $(CLOCK_DELAY_PS) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_BALANCE_PERCENTILE_$*) $(CLOCK_TRUNK_SPACING) $(CLOCK_SRAM_LEAD_PS_$*) $(DPL_ARGS_$*) $(CLOCK_GATE_VT_$*) $(CLOCK_PORT_BUFFER) $(CTS_DESIGN_REPAIR_$*) \
-	  $(CLOCK_BLOCK_ADVANCE_PS_$*) $(CLOCK_LEAF_SPAN_UM_$*) $(CLOCK_RECENTER_UM_$*) $(STATIC_INPUTS_$*) $(STATIC_INPUT_BUFFER))
+	  $(CLOCK_BLOCK_ADVANCE_PS_$*) $(CLOCK_LEAF_SPAN_UM_$*) $(CLOCK_RECENTER_UM_$*) $(STATIC_INPUTS_$*) $(STATIC_INPUT_BUFFER) \
+	  $(CLOCK_GATE_SPAN_UM_$*) $(CLOCK_BALANCE_FAST_$*))
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
 	$(call openroad_stage,$*,cts,slow fast)
 
 # Routing
 $(BUILD)/%/route.md5: $(BUILD)/%/cts.odb FORCE
-	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/layers.tcl,$(MAX_LAYER_$*) $(REPAIR_VT) $(ROUTE_HOLD_MARGIN_PS_$*) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_ARGS_$*) $(ROUTE_SETUP_ARGS_$*) $(ROUTE_DESIGN_REPAIR_$*) $(DPL_ARGS_$*) $(GRT_SPARE_LAYER_$*) $(GRT_LAYER_ADJUSTMENTS_$*) $(GRT_OBSTRUCTED_SHARE_$*) $(ROUTE_INCREMENTAL_$*))
+	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/layers.tcl \
+	  $(if $(filter 1,$(CLOCK_ROUTE_BALANCE_$*)),$(FLOW_DIR)/clock_balance.tcl $(PORT_VIEWS)/cqt_port_latency.txt $(PORT_VIEWS)/cqt_port_latency_fast.txt),$(CLOCK_ROUTE_BALANCE_$*) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_BALANCE_PERCENTILE_$*) $(CLOCK_BLOCK_ADVANCE_PS_$*) $(CLOCK_SRAM_LEAD_PS_$*) $(CLOCK_DELAY_BUFFER) $(MAX_LAYER_$*) $(REPAIR_VT) $(ROUTE_HOLD_MARGIN_PS_$*) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_ARGS_$*) $(ROUTE_SETUP_ARGS_$*) $(ROUTE_DESIGN_REPAIR_$*) $(DPL_ARGS_$*) $(GRT_SPARE_LAYER_$*) $(GRT_LAYER_ADJUSTMENTS_$*) $(GRT_OBSTRUCTED_SHARE_$*) $(ROUTE_INCREMENTAL_$*))
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/route.md5
 	$(call openroad_stage,$*,route,slow fast,HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS_$*))
@@ -213,12 +216,27 @@ $(PORT_VIEWS)/cqt_port.lef: $(PORT_VIEWS)/views.md5
 $(PORT_VIEWS)/cqt_port_%.lib: $(PORT_VIEWS)/views.md5
 	$(call openroad_stage,cqt_port,views,$*,VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$*,views_$*)
 
-# Mean clock insertion of the partition's registers at the slow corner,
-# which the top's tree adds behind each partition pin
+# Mean clock insertion of the partition's registers at the slow and fast
+# corners, which the top's tree adds behind each partition pin
 $(PORT_VIEWS)/cqt_port_latency.txt: $(PORT_VIEWS)/cqt_port_slow.lib
+$(PORT_VIEWS)/cqt_port_latency_fast.txt: $(PORT_VIEWS)/cqt_port_fast.lib
 
 $(BUILD)/cqt_top/floorplan.md5: $(VIEW_FILES)
 $(BUILD)/cqt_top/finish.md5: $(BUILD)/cqt_port/final.odb
+
+# Flat clock check on a stage database of the top before routing, on the
+# clock stage's placement estimates (the same wire figures at both corners)
+# and the partition's sign-off netlist and parasitics:
+# make clock-estimate ESTIMATE_STAGE=cts, on a database already built
+ESTIMATE_STAGE ?= cts
+ESTIMATE_DIR   := $(BUILD)/estimate/cqt_top-$(ESTIMATE_STAGE)
+.PHONY: clock-estimate
+clock-estimate:
+	@test -f $(BUILD)/cqt_top/$(ESTIMATE_STAGE).odb || { echo "FAIL clock-estimate: no $(BUILD)/cqt_top/$(ESTIMATE_STAGE).odb"; exit 1; }
+	@rm -rf $(ESTIMATE_DIR)
+	$(call openroad_stage,cqt_top,clock_estimate,slow,ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_DIR=$(ESTIMATE_DIR),clock_estimate)
+	@ln -s SS.spef $(ESTIMATE_DIR)/parasitics/FF.spef
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-clock TOP_SIGNOFF=$(ESTIMATE_DIR) CHECKS_OUT=$(ESTIMATE_DIR)/checks
 
 # Targets
 synth: $(BUILD)/cqt_port/synth.v $(BUILD)/cqt_top/synth.v

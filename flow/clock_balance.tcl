@@ -86,14 +86,17 @@ proc clock_leaves {clock} {
   return $leaves
 }
 
-# Arrival at a sink in ps at the slow corner, with the partition's own
-# insertion added behind its pin
-proc sink_arrival {iterm offsets} {
+# Arrival at a sink in ps, with the partition's own insertion added behind
+# its pin. The edge is max, the late arrival, which is the slow corner's in a
+# session with the slow and fast corners loaded, or min, the early arrival,
+# which is then the fast corner's. An SRAM's lead counts in slow-corner ps
+# and is scaled by lead_scale at the fast corner.
+proc sink_arrival {iterm offsets {edge max} {lead_scale 1.0}} {
   set inst [$iterm getInst]
   set mterm [[$iterm getMTerm] getName]
   set pin [get_pins "[$inst getName]/$mterm"]
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF"} {
+  set arrival [get_property $pin arrival_${edge}_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
     return ""
   }
   set master [[$inst getMaster] getName]
@@ -101,9 +104,21 @@ proc sink_arrival {iterm offsets} {
     set arrival [expr {$arrival + [dict get $offsets $master/$mterm]}]
   }
   if {[lsearch $::env(SRAM_MASTERS) $master] >= 0 && $::env(CLOCK_SRAM_LEAD_PS) ne ""} {
-    set arrival [expr {$arrival + $::env(CLOCK_SRAM_LEAD_PS)}]
+    set arrival [expr {$arrival + $::env(CLOCK_SRAM_LEAD_PS) * $lead_scale}]
   }
   return $arrival
+}
+
+# Mean insertion of the partition's registers by clock (a file of the
+# partition's views), as offsets for sink_arrival
+proc read_port_latency {file} {
+  set offsets [dict create]
+  set channel [open $file]
+  foreach {clock latency} [read $channel] {
+    dict set offsets cqt_port/$clock $latency
+  }
+  close $channel
+  return $offsets
 }
 
 # Buffers in front of a leaf's sinks, placed among them. In front of a
@@ -173,10 +188,10 @@ proc leaf_has_block {sinks} {
 }
 
 # Mean arrival over a list of sinks, or "" if none is timed
-proc sinks_mean {sinks offsets} {
+proc sinks_mean {sinks offsets {edge max} {lead_scale 1.0}} {
   set values {}
   foreach iterm $sinks {
-    set arrival [sink_arrival $iterm $offsets]
+    set arrival [sink_arrival $iterm $offsets $edge $lead_scale]
     if {$arrival ne ""} {
       lappend values $arrival
     }
@@ -207,95 +222,203 @@ proc undelay_leaf {net sinks} {
 }
 
 # Leaves of a clock moved towards a high percentile of the leaf arrivals,
-# over rounds at the slow corner. An early leaf
-# gets delay buffers in front of its sinks and a delayed leaf that overshot
-# gives one back. The delay of a buffer is measured on the previous round's
-# leaves. Hanging a late leaf one level higher made it later still, because
-# the upper nets are long, so other late leaves are only reported.
-proc balance_clock {clock offsets tolerance rounds} {
+# over rounds at the slow corner, or at the slow and fast corners where
+# fast_offsets is given (the partitions' insertion at the fast corner). An
+# early leaf gets delay buffers in front of its sinks and a delayed leaf that
+# overshot gives one back. The delay of a buffer is measured on the previous
+# round's leaves. Hanging a late leaf one level higher made it later still,
+# because the upper nets are long, so other late leaves are only reported.
+#
+# With both corners, a leaf takes the number of buffers that makes the
+# larger of its two errors smallest, each in its own corner's ps, since the
+# skew limits are the same at both. A tree whose leaves are lined up at the
+# slow corner alone is not lined up at the fast one: a leaf made late by long
+# wires gains less at the fast corner than a leaf made late by delay
+# buffers, and in top-full-19 the home-agent ingress leaves, level with the
+# rest at SS, came about 30 ps after them at FF. Errors counted in slow-corner
+# ps instead (the fast error scaled by the ratio of the targets) put the
+# partitions' registers 28 ps apart at SS on the same placement (the flat
+# clock check on placement estimates), against 17 ps this way.
+#
+# In the routing stage (::clock_balance_route set) the parasitics are the
+# global route's, and each round's new buffers are legalized and routed
+# incrementally before the next is measured.
+set ::clock_balance_route 0
+proc balance_parasitics {} {
+  if {$::clock_balance_route} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+proc balance_clock {clock offsets tolerance rounds {fast_offsets ""}} {
+  set both [expr {$fast_offsets ne ""}]
   set step $::env(CLOCK_DELAY_PS)
+  # First guess of a buffer's delay at the fast corner, in fast-corner ps
+  set step_fast [expr {$step * 2 / 3.0}]
+  set lead_scale [expr {2 / 3.0}]
   set delayed {}
   set settled [dict create]
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
+    balance_parasitics
 
     # Delay of one buffer, from the leaves delayed in the last round
     set observed {}
+    set observed_fast {}
     foreach entry $delayed {
-      lassign $entry sinks before count
+      lassign $entry sinks before count before_fast
       set after [sinks_mean $sinks $offsets]
       if {$after ne ""} {
         lappend observed [expr {($after - $before) / $count}]
+      }
+      if {$both && $before_fast ne ""} {
+        set after [sinks_mean $sinks $fast_offsets min $lead_scale]
+        if {$after ne ""} {
+          lappend observed_fast [expr {($after - $before_fast) / $count}]
+        }
       }
     }
     if {[llength $observed]} {
       set observed [lsort -real $observed]
       set step [expr {max(5.0, [lindex $observed [expr {[llength $observed] / 2}]])}]
     }
+    if {[llength $observed_fast]} {
+      set observed_fast [lsort -real $observed_fast]
+      set step_fast [expr {max(3.0, [lindex $observed_fast [expr {[llength $observed_fast] / 2}]])}]
+    }
 
     set means {}
     set all {}
+    set all_fast {}
     dict for {net sinks} [clock_leaves $clock] {
       set mean [sinks_mean $sinks $offsets]
       if {$mean ne ""} {
-        lappend means [list $net $mean $sinks]
+        set mean_fast ""
+        if {$both} {
+          set mean_fast [sinks_mean $sinks $fast_offsets min $lead_scale]
+          if {$mean_fast ne ""} {
+            lappend all_fast $mean_fast
+          }
+        }
+        lappend means [list $net $mean $sinks $mean_fast]
         lappend all $mean
       }
     }
     if {![llength $means]} {
       error "clock balance: no sinks found on $clock"
     }
+    if {$both && ![llength $all_fast]} {
+      error "clock balance: no sink of $clock timed at the fast corner"
+    }
 
     # The target is set once: leaves that reach it crowd the top of the
     # spread, so a percentile taken again would climb every round. A
     # partition pin can only be delayed, so the target also reaches the
     # latest partition, which aims CLOCK_BLOCK_ADVANCE_PS before the rest.
+    # At the fast corner the advance is scaled by the ratio of the targets.
     if {$round == 1} {
       set sorted [lsort -real $all]
       set target [lindex $sorted [expr {int([llength $sorted] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]]
       set advance $::env(CLOCK_BLOCK_ADVANCE_PS)
+      if {$both} {
+        set sorted [lsort -real $all_fast]
+        set target_fast [lindex $sorted [expr {int([llength $sorted] * $::env(CLOCK_BALANCE_PERCENTILE) / 100.0)}]]
+        set advance_fast [expr {$advance * $target_fast / $target}]
+      }
       foreach item $means {
-        lassign $item net mean sinks
+        lassign $item net mean sinks mean_fast
         if {[leaf_has_block $sinks]} {
           set target [expr {max($target, $mean + $advance)}]
+          if {$both && $mean_fast ne ""} {
+            set target_fast [expr {max($target_fast, $mean_fast + $advance_fast)}]
+          }
         }
+      }
+      if {$both} {
+        set scale [expr {$target / $target_fast}]
+        set lead_scale [expr {1.0 / $scale}]
       }
     }
     set all [lsort -real $all]
     puts [format "Clock balance: %s round %d, leaves %.1f to %.1f ps, target %.1f ps, partitions %.1f ps, buffer %.1f ps" \
       $clock $round [lindex $all 0] [lindex $all end] $target [expr {$target - $advance}] $step]
+    if {$both} {
+      set all_fast [lsort -real $all_fast]
+      puts [format "Clock balance: %s round %d at the fast corner, leaves %.1f to %.1f ps, target %.1f ps, partitions %.1f ps, buffer %.1f ps" \
+        $clock $round [lindex $all_fast 0] [lindex $all_fast end] $target_fast [expr {$target_fast - $advance_fast}] $step_fast]
+    }
 
     # A move must bring the leaf nearer the target, and a leaf that gave a
     # buffer back is left alone, so that no leaf swings between two states.
     set moved 0
     set delayed {}
+    if {$::clock_balance_route} {
+      global_route -start_incremental
+    }
     foreach item $means {
-      lassign $item net mean sinks
+      lassign $item net mean sinks mean_fast
       set key [lindex [lsort [lmap iterm $sinks {[$iterm getInst] getName}]] 0]
       if {[dict exists $settled $key]} {
         continue
       }
-      set aim [expr {[leaf_has_block $sinks] ? $target - $advance : $target}]
+      set block_leaf [leaf_has_block $sinks]
+      set aim [expr {$block_leaf ? $target - $advance : $target}]
+      if {$both && $mean_fast ne ""} {
+        set aim_fast [expr {$block_leaf ? $target_fast - $advance_fast : $target_fast}]
+        set error_slow [expr {$mean - $aim}]
+        set error_fast [expr {$mean_fast - $aim_fast}]
+        set buffer_fast $step_fast
+        set count 0
+        set best [expr {max(abs($error_slow), abs($error_fast))}]
+        set now $best
+        for {set n 1} {$n <= 4} {incr n} {
+          set cost [expr {max(abs($error_slow + $n * $step), abs($error_fast + $n * $buffer_fast))}]
+          if {$cost < $best} {
+            set best $cost
+            set count $n
+          }
+        }
+        set back [expr {max(abs($error_slow - $step), abs($error_fast - $buffer_fast))}]
+        if {$now > $tolerance && $count >= 1} {
+          delay_leaf $net $sinks $count
+          lappend delayed [list $sinks $mean $count $mean_fast]
+          incr moved
+        } elseif {$now > max($tolerance, $step / 2.0) && $back < $now && [undelay_leaf $net $sinks]} {
+          dict set settled $key 1
+          incr moved
+        }
+        continue
+      }
       set count [expr {min(4, int(round(($aim - $mean) / $step)))}]
       if {$mean < $aim - $tolerance && $count >= 1} {
         delay_leaf $net $sinks $count
-        lappend delayed [list $sinks $mean $count]
+        lappend delayed [list $sinks $mean $count ""]
         incr moved
       } elseif {$mean > $aim + max($tolerance, $step / 2.0) && [undelay_leaf $net $sinks]} {
         dict set settled $key 1
         incr moved
       }
     }
+    if {$::clock_balance_route} {
+      detailed_placement {*}$::env(DPL_ARGS)
+      global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
+    }
     if {$moved == 0} {
       break
     }
   }
+  if {$::clock_balance_route} {
+    balance_parasitics
+  }
 
   # Partition pins and the leaves still late, for the record
   foreach item $means {
-    lassign $item net mean sinks
+    lassign $item net mean sinks mean_fast
     if {[leaf_has_block $sinks]} {
       puts [format "Clock balance: partition leaf %s at %.1f ps" $net $mean]
+      if {$both && $mean_fast ne ""} {
+        puts [format "Clock balance: partition leaf %s at %.1f ps at the fast corner" $net $mean_fast]
+      }
     }
   }
   foreach item [lrange [lsort -real -decreasing -index 1 $means] 0 4] {
@@ -304,6 +427,138 @@ proc balance_clock {clock offsets tolerance rounds} {
       puts [format "Clock balance: leaf %s late at %.1f ps" $net $mean]
     }
   }
+  if {$both} {
+    set timed [lsearch -all -inline -not -exact -index 3 $means ""]
+    foreach item [lrange [lsort -real -decreasing -index 3 $timed] 0 4] {
+      lassign $item net mean sinks mean_fast
+      if {$mean_fast > $target_fast + $tolerance} {
+        puts [format "Clock balance: leaf %s late at %.1f ps at the fast corner" $net $mean_fast]
+      }
+    }
+  }
+}
+
+# Groups of loads ({x y item}, in database units) no wider than span (half
+# perimeter), by halving the widest side of each group in turn
+proc halve_groups {loads span} {
+  set groups [list $loads]
+  while 1 {
+    set wide {}
+    set next {}
+    foreach group $groups {
+      set gx [lmap load $group {lindex $load 0}]
+      set gy [lmap load $group {lindex $load 1}]
+      set width [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]}]
+      set height [expr {[tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+      if {$width + $height > $span && [llength $group] > 1} {
+        set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $group]
+        set half [expr {[llength $sorted] / 2}]
+        lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        lappend wide 1
+      } else {
+        lappend next $group
+      }
+    }
+    set groups $next
+    if {![llength $wide]} {
+      return $groups
+    }
+  }
+}
+
+# Clock gates whose loads spread wider than span_um (half perimeter) are
+# cloned before the tree is built: the loads are halved into groups no wider
+# than the span, the gate keeps the first group and moves to its centre, and
+# each other group gets a copy of the gate at its centre, on the same clock,
+# enable and test pins. The tree builder then reaches each copy as a sink of
+# the tree above, and builds a small tree below it. In top-full-19 one gate
+# of each home-agent ingress entry clocked 122 registers spread over up to
+# 187 um (half perimeter); the tree builder put three levels of buffers and
+# 77 um of wire on average between the gate and a register, and those
+# registers came 15 to 30 ps after the rest at SS and 30 to 50 ps at FF,
+# where the wires count for more. A gate that clocks other gates is cloned
+# after them, so that it groups their copies.
+proc clone_clock_gates {span_um} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set first {}
+  set last {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        incr gates
+      }
+    }
+    if {$gates} {
+      lappend last $inst
+    } else {
+      lappend first $inst
+    }
+  }
+  set cloned 0
+  set copies 0
+  foreach inst [concat $first $last] {
+    set net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {[llength $loads] < 2} {
+      continue
+    }
+    set groups [halve_groups $loads [expr {$span_um * $dbu}]]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    set master [$inst getMaster]
+    set half_width [expr {[$master getWidth] / 2}]
+    set half_height [expr {[$master getHeight] / 2}]
+    set index 0
+    foreach group $groups {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group])) - $half_width}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group])) - $half_height}]
+      if {$index == 0} {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+          $inst setLocation $x $y
+        }
+        incr index
+        continue
+      }
+      set copy [odb::dbInst_create $block $master "[$inst getName]_clone_$index"]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set pin_net [$iterm getNet]
+        if {$pin_net eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $pin_net
+      }
+      set output [odb::dbNet_create $block "[$net getName]_clone_$index"]
+      $output setSigType CLOCK
+      [$copy findITerm GCLK] connect $output
+      foreach load $group {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $output
+      }
+      incr index
+      incr copies
+    }
+    incr cloned
+  }
+  puts "Clock tree: $cloned clock gates wider than $span_um um cloned, $copies copies"
 }
 
 # Leaves whose sinks spread wider than CLOCK_LEAF_SPAN_UM (half perimeter)
@@ -337,29 +592,7 @@ proc split_spread_leaves {clock span_um} {
     if {$spread <= $span_um * $dbu} {
       continue
     }
-    set groups [list $loads]
-    while 1 {
-      set wide {}
-      set next {}
-      foreach group $groups {
-        set gx [lmap load $group {lindex $load 0}]
-        set gy [lmap load $group {lindex $load 1}]
-        set width [expr {[tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx]}]
-        set height [expr {[tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
-        if {$width + $height > $span_um * $dbu && [llength $group] > 1} {
-          set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $group]
-          set half [expr {[llength $sorted] / 2}]
-          lappend next [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-          lappend wide 1
-        } else {
-          lappend next $group
-        }
-      }
-      set groups $next
-      if {![llength $wide]} {
-        break
-      }
-    }
+    set groups [halve_groups $loads [expr {$span_um * $dbu}]]
     set net [$block findNet $name]
     set driver [clock_driver $net]
     set feed $net

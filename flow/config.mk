@@ -135,6 +135,22 @@ export CLOCK_DELAY_BUFFER CLOCK_DELAY_PS CLOCK_BALANCE_TOLERANCE_PS CLOCK_TRUNK_
 # and 13 ps at FF: about 90 and 75 ps of flat skew by those figures.
 CLOCK_BLOCK_ADVANCE_PS_cqt_port := 0
 CLOCK_BLOCK_ADVANCE_PS_cqt_top  := 30
+# Clock gates whose loads spread wider than this (half perimeter) are cloned
+# over them before the tree is built (flow/clock_balance.tcl,
+# clone_clock_gates): twice the leaf span, so that the tree below a copy
+# stays one or two levels deep. The partition's gates are left as they are:
+# its tree meets its clock targets at every corner without it.
+CLOCK_GATE_SPAN_UM_cqt_port :=
+CLOCK_GATE_SPAN_UM_cqt_top  := 80
+# The top's leaves are balanced at the slow and fast corners; the partition's
+# at the slow corner, which keeps its registers within its limits at every
+# corner.
+CLOCK_BALANCE_FAST_cqt_port := 0
+CLOCK_BALANCE_FAST_cqt_top  := 1
+# The top's leaves are balanced once more on the global route, at both
+# corners (flow/route.tcl)
+CLOCK_ROUTE_BALANCE_cqt_port := 0
+CLOCK_ROUTE_BALANCE_cqt_top  := 1
 # Leaf span limit (half perimeter of a leaf's sinks) and the island pitch
 # down the channels, for the 60 ps clock-pin slew at TT
 CLOCK_LEAF_SPAN_UM_cqt_port :=

@@ -65,6 +65,12 @@ if {$::env(CLOCK_GATE_VT) ne ""} {
   puts "Clock tree: $swapped clock gates swapped to flavour $::env(CLOCK_GATE_VT)"
 }
 
+# Clock gates cloned over their loads (CLOCK_GATE_SPAN_UM, the top)
+if {$::env(CLOCK_GATE_SPAN_UM) ne ""} {
+  clone_clock_gates $::env(CLOCK_GATE_SPAN_UM)
+  detailed_placement {*}$::env(DPL_ARGS)
+}
+
 # Register tree
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -177,13 +183,21 @@ if {$::env(CLOCK_RECENTER_UM) ne ""} {
 # view was measured with, so its registers line up with the top's. The
 # trunks run along the strip, at the height of the core_clk port, and the
 # clock islands in the channels open for their buffers.
+# At the fast corner (CLOCK_BALANCE_FAST, the top) the partition's fast view
+# gives its insertion.
 set offsets [dict create]
+set offsets_fast ""
 if {[llength $partition_clocks]} {
-  set channel [open $::env(PORT_LATENCY_FILE)]
-  foreach {clock latency} [read $channel] {
-    dict set offsets cqt_port/$clock $latency
+  set offsets [read_port_latency $::env(PORT_LATENCY_FILE)]
+}
+if {$::env(CLOCK_BALANCE_FAST)} {
+  set offsets_fast [dict create]
+  if {[llength $partition_clocks]} {
+    set offsets_fast [read_port_latency $::env(PORT_LATENCY_FAST_FILE)]
   }
-  close $channel
+  # A dictionary with no partition in it is still given, so that the
+  # balance judges both corners.
+  dict set offsets_fast none 0
 }
 set islands [odb::dbStringProperty_find $block clock_islands]
 if {$islands ne "NULL"} {
@@ -241,7 +255,7 @@ if {[llength $partition_clocks]} {
   }
 }
 foreach clock {core_clk ring_clk} {
-  balance_clock $clock $offsets $::env(CLOCK_BALANCE_TOLERANCE_PS) 12
+  balance_clock $clock $offsets $::env(CLOCK_BALANCE_TOLERANCE_PS) 12 $offsets_fast
 }
 detailed_placement {*}$::env(DPL_ARGS)
 

@@ -14,6 +14,24 @@ capacity_obstructions
 
 # Global route and repair on its parasitics
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route_congestion.rpt
+
+# Clock leaves balanced again on the global route (CLOCK_ROUTE_BALANCE, the
+# top), at both corners, before the repairs. The clock stage balances on
+# placement estimates, and routing moved whole regions of the top's tree:
+# from top-full-19's clock stage to its final database the mean arrival of
+# a gate's registers moved by -39 to +30 ps at SS, depending on where they
+# lie, and the top's register spread went from 42 to 101 ps at SS and from
+# 55 to 104 ps at FF in the flat clock check.
+if {$::env(CLOCK_ROUTE_BALANCE)} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  set ::clock_balance_route 1
+  set offsets [read_port_latency $::env(PORT_LATENCY_FILE)]
+  set offsets_fast [read_port_latency $::env(PORT_LATENCY_FAST_FILE)]
+  foreach clock {core_clk ring_clk} {
+    balance_clock $clock $offsets $::env(CLOCK_BALANCE_TOLERANCE_PS) 6 $offsets_fast
+  }
+  report_clock_skew -digits 1 > $reports/route_clock_skew.rpt
+}
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN_PS) {*}$::env(ROUTE_SETUP_ARGS)
 # The setup repair takes out buffers (UnbufferMove), and one net of the

@@ -51,15 +51,20 @@ if {[info exists ::clock_tree_built]} {
 }
 set corner $::env(VIEW_CORNER)
 
-# Mean insertion of the registers by clock, for the top's tree
-if {$corner eq "slow"} {
+# Mean insertion of the registers by clock, for the top's tree: the late
+# arrival at the slow corner, and the early arrival at the fast corner, which
+# is the fast corner's in the top's clock stage too, where both are loaded.
+# The fast corner's figure is read after its timing model is written: read
+# before it, the model's arcs came out about 8 ps longer than the model
+# written alone (port-full-7's final database).
+proc write_latency {file edge} {
   source $::env(FLOW_DIR)/clock_balance.tcl
-  set channel [open $views/cqt_port_latency.txt w]
+  set channel [open $file w]
   foreach clock {core_clk ring_clk} {
     set values {}
     dict for {net sinks} [clock_leaves $clock] {
       foreach iterm $sinks {
-        set arrival [sink_arrival $iterm {}]
+        set arrival [sink_arrival $iterm {} $edge]
         if {$arrival ne ""} {
           lappend values $arrival
         }
@@ -72,5 +77,11 @@ if {$corner eq "slow"} {
   }
   close $channel
 }
+if {$corner eq "slow"} {
+  write_latency $views/cqt_port_latency.txt max
+}
 write_timing_model -library_name cqt_port_$corner -cell_name cqt_port $views/cqt_port_$corner.tmp.lib
 write_buses $views/cqt_port_$corner.tmp.lib $views/cqt_port_$corner.lib
+if {$corner eq "fast"} {
+  write_latency $views/cqt_port_latency_fast.txt min
+}
