@@ -161,7 +161,11 @@ proc delay_leaf {net sinks count} {
     }
   }
   for {set i 0} {$i < $count} {incr i} {
+    # A later stage's session counts from the first free name.
     set name "clock_delay_[incr ::clock_delay_count]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name "clock_delay_[incr ::clock_delay_count]"
+    }
     set buffer [odb::dbInst_create $block [expr {$i == $count - 1 ? $last_master : $master}] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
