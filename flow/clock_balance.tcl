@@ -411,7 +411,11 @@ proc balance_clock {clock offsets tolerance rounds {fast_offsets ""}} {
       break
     }
   }
+  # The global route's estimate leaves the estimator's list of edited nets
+  # as it is, and the repairs after it stopped on EST-0104 (inconsistent
+  # parasitics state) on that list; the placement estimate empties it.
   if {$::clock_balance_route} {
+    estimate_parasitics -placement
     balance_parasitics
   }
 
