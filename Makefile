@@ -65,7 +65,7 @@ openroad_env = LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) \
   CTS_LATENCY_ARGS="$(CTS_LATENCY_ARGS_$(1))" DPL_ARGS="$(DPL_ARGS_$(1))" \
   PORT_BUFFERS_AT_PINS=$(PORT_BUFFERS_AT_PINS_$(1)) PORT_BUFFERS_BEYOND_BLOCKS=$(PORT_BUFFERS_BEYOND_BLOCKS_$(1)) PORT_BUFFER_BEYOND_BLOCKS=$(PORT_BUFFER_BEYOND_BLOCKS) CTS_DESIGN_REPAIR=$(CTS_DESIGN_REPAIR_$(1)) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER_$(1)) CTS_BUFFERS="$(CTS_BUFFERS_$(1))" CLOCK_GATE_VT=$(CLOCK_GATE_VT_$(1)) \
   CLOCK_BLOCK_ADVANCE_PS=$(CLOCK_BLOCK_ADVANCE_PS_$(1)) CLOCK_LEAF_SPAN_UM=$(CLOCK_LEAF_SPAN_UM_$(1)) CLOCK_RECENTER_UM=$(CLOCK_RECENTER_UM_$(1)) STATIC_INPUTS="$(STATIC_INPUTS_$(1))" \
-  CLOCK_GATE_SPAN_UM=$(CLOCK_GATE_SPAN_UM_$(1)) CLOCK_BALANCE_FAST=$(CLOCK_BALANCE_FAST_$(1)) CLOCK_ROUTE_BALANCE=$(CLOCK_ROUTE_BALANCE_$(1)) \
+  CLOCK_GATE_SPAN_UM=$(CLOCK_GATE_SPAN_UM_$(1)) CLOCK_BALANCE_FAST=$(CLOCK_BALANCE_FAST_$(1)) CLOCK_ROUTE_BALANCE=$(CLOCK_ROUTE_BALANCE_$(1)) ROUTE_DETAILED=$(ROUTE_DETAILED_$(1)) \
   PORT_LATENCY_FILE=$(PORT_VIEWS)/cqt_port_latency.txt PORT_LATENCY_FAST_FILE=$(PORT_VIEWS)/cqt_port_latency_fast.txt
 define openroad_stage
 @mkdir -p $(BUILD)/$(1)/logs
@@ -134,10 +134,21 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.md5
 # Routing
 $(BUILD)/%/route.md5: $(BUILD)/%/cts.odb FORCE
 	$(call stamp,$< $(call sdc_of,$*) $(COMMON_TCL) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/layers.tcl \
-	  $(if $(filter 1,$(CLOCK_ROUTE_BALANCE_$*)),$(FLOW_DIR)/clock_balance.tcl $(PORT_VIEWS)/cqt_port_latency.txt $(PORT_VIEWS)/cqt_port_latency_fast.txt),$(CLOCK_ROUTE_BALANCE_$*) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_BALANCE_PERCENTILE_$*) $(CLOCK_BLOCK_ADVANCE_PS_$*) $(CLOCK_SRAM_LEAD_PS_$*) $(CLOCK_DELAY_BUFFER) $(MAX_LAYER_$*) $(REPAIR_VT) $(ROUTE_HOLD_MARGIN_PS_$*) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_ARGS_$*) $(ROUTE_SETUP_ARGS_$*) $(ROUTE_DESIGN_REPAIR_$*) $(DPL_ARGS_$*) $(GRT_SPARE_LAYER_$*) $(GRT_LAYER_ADJUSTMENTS_$*) $(GRT_OBSTRUCTED_SHARE_$*) $(ROUTE_INCREMENTAL_$*))
+	  $(if $(filter 1,$(CLOCK_ROUTE_BALANCE_$*)),$(FLOW_DIR)/clock_balance.tcl $(PORT_VIEWS)/cqt_port_latency.txt $(PORT_VIEWS)/cqt_port_latency_fast.txt),$(CLOCK_ROUTE_BALANCE_$*) $(CLOCK_BALANCE_TOLERANCE_PS) $(CLOCK_BALANCE_PERCENTILE_$*) $(CLOCK_BLOCK_ADVANCE_PS_$*) $(CLOCK_SRAM_LEAD_PS_$*) $(CLOCK_DELAY_BUFFER) $(MAX_LAYER_$*) $(REPAIR_VT) $(ROUTE_HOLD_MARGIN_PS_$*) $(SETUP_MARGIN_PS) $(GLOBAL_ROUTE_ARGS_$*) $(ROUTE_SETUP_ARGS_$*) $(ROUTE_DESIGN_REPAIR_$*) $(DPL_ARGS_$*) $(GRT_SPARE_LAYER_$*) $(GRT_LAYER_ADJUSTMENTS_$*) $(GRT_OBSTRUCTED_SHARE_$*) $(ROUTE_INCREMENTAL_$*) $(ROUTE_DETAILED_$*))
 
 $(BUILD)/%/routed.odb: $(BUILD)/%/route.md5
 	$(call openroad_stage,$*,route,slow fast,HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS_$*))
+
+# The top's routing stage stops after its global route and repairs, and its
+# detailed route is a stage of its own (ROUTE_DETAILED_cqt_top 0)
+$(BUILD)/cqt_top/grouted.odb: $(BUILD)/cqt_top/route.md5
+	$(call openroad_stage,cqt_top,route,slow fast,HOLD_MARGIN_PS=$(ROUTE_HOLD_MARGIN_PS_cqt_top))
+
+$(BUILD)/cqt_top/droute.md5: $(BUILD)/cqt_top/grouted.odb FORCE
+	$(call stamp,$< $(BUILD)/cqt_top/grouted.guide $(call sdc_of,cqt_top) $(COMMON_TCL) $(FLOW_DIR)/droute.tcl $(FLOW_DIR)/layers.tcl,$(MAX_LAYER_cqt_top) $(GRT_SPARE_LAYER_cqt_top) $(GRT_LAYER_ADJUSTMENTS_cqt_top))
+
+$(BUILD)/cqt_top/routed.odb: $(BUILD)/cqt_top/droute.md5
+	$(call openroad_stage,cqt_top,droute,slow)
 
 # Timing ECO on extracted parasitics
 $(BUILD)/%/eco.md5: $(BUILD)/%/routed.odb FORCE
@@ -224,17 +235,18 @@ $(PORT_VIEWS)/cqt_port_latency_fast.txt: $(PORT_VIEWS)/cqt_port_fast.lib
 $(BUILD)/cqt_top/floorplan.md5: $(VIEW_FILES)
 $(BUILD)/cqt_top/finish.md5: $(BUILD)/cqt_port/final.odb
 
-# Flat clock check on a stage database of the top before routing, on the
-# clock stage's placement estimates (the same wire figures at both corners)
-# and the partition's sign-off netlist and parasitics:
-# make clock-estimate ESTIMATE_STAGE=cts, on a database already built
+# Flat clock check on a stage database of the top before detailed routing,
+# on estimated parasitics (the same at both corners, flow/clock_estimate.tcl)
+# and the partition's sign-off netlist and parasitics, on a database already
+# built: make clock-estimate ESTIMATE_STAGE=cts ESTIMATE_FROM=global_routing
 ESTIMATE_STAGE ?= cts
-ESTIMATE_DIR   := $(BUILD)/estimate/cqt_top-$(ESTIMATE_STAGE)
+ESTIMATE_FROM  ?= placement
+ESTIMATE_DIR   := $(BUILD)/estimate/cqt_top-$(ESTIMATE_STAGE)-$(ESTIMATE_FROM)
 .PHONY: clock-estimate
 clock-estimate:
 	@test -f $(BUILD)/cqt_top/$(ESTIMATE_STAGE).odb || { echo "FAIL clock-estimate: no $(BUILD)/cqt_top/$(ESTIMATE_STAGE).odb"; exit 1; }
 	@rm -rf $(ESTIMATE_DIR)
-	$(call openroad_stage,cqt_top,clock_estimate,slow,ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_DIR=$(ESTIMATE_DIR),clock_estimate)
+	$(call openroad_stage,cqt_top,clock_estimate,slow,ESTIMATE_STAGE=$(ESTIMATE_STAGE) ESTIMATE_FROM=$(ESTIMATE_FROM) ESTIMATE_DIR=$(ESTIMATE_DIR),clock_estimate)
 	@ln -s SS.spef $(ESTIMATE_DIR)/parasitics/FF.spef
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory flat-clock TOP_SIGNOFF=$(ESTIMATE_DIR) CHECKS_OUT=$(ESTIMATE_DIR)/checks
 

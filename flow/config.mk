@@ -195,6 +195,9 @@ GRT_OBSTRUCTED_SHARE_cqt_port :=
 GRT_OBSTRUCTED_SHARE_cqt_top  :=
 ROUTE_INCREMENTAL_cqt_port := 0
 ROUTE_INCREMENTAL_cqt_top  := 1
+# The top's detailed route is a stage of its own (flow/droute.tcl)
+ROUTE_DETAILED_cqt_port := 1
+ROUTE_DETAILED_cqt_top  := 0
 # Legalizer search range. The top's side margins and channels are closed to
 # placement, so a repeater that the resizer drops on a partition's middle
 # has its nearest site some 73 um away, beyond the default search.

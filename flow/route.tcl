@@ -82,7 +82,16 @@ filler_placement {DECAP* FILLER*}
 global_connect
 check_supplies
 
-# Detailed route, up to the top routing layer
+# Detailed route, up to the top routing layer, in this session, or in a
+# stage of its own (ROUTE_DETAILED 0, the top: flow/droute.tcl) from the
+# database and guides saved here, so that a run can start again at the
+# detailed route: the top's global route, balance and repairs take about an
+# hour, its detailed route about two.
+if {!$::env(ROUTE_DETAILED)} {
+  write_guides $out/grouted.guide
+  save_stage grouted
+  exit
+}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 save_stage routed
