@@ -19,7 +19,7 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/route
 # top), at both corners, before the repairs. The clock stage balances on
 # placement estimates, and routing moved whole regions of the top's tree:
 # from top-full-19's clock stage to its final database the mean arrival of
-# a gate's registers moved by -39 to +30 ps at SS, depending on where they
+# a gate's registers moved by -41 to +45 ps at SS, depending on where they
 # lie, and the top's register spread went from 42 to 101 ps at SS and from
 # 55 to 104 ps at FF in the flat clock check.
 if {$::env(CLOCK_ROUTE_BALANCE)} {
