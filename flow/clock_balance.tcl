@@ -239,7 +239,8 @@ proc undelay_leaf {net sinks} {
 # slow corner alone is not lined up at the fast one: a leaf made late by long
 # wires gains less at the fast corner than a leaf made late by delay
 # buffers, and in top-full-19 the home-agent ingress leaves, level with the
-# rest at SS, came about 30 ps after them at FF. Errors counted in slow-corner
+# rest at SS, came 19 to 32 ps after them at FF (mean of each gate's
+# registers against the ungated registers' mean, placement estimates). Errors counted in slow-corner
 # ps instead (the fast error scaled by the ratio of the targets) put the
 # partitions' registers 28 ps apart at SS on the same placement (the flat
 # clock check on placement estimates), against 17 ps this way.
@@ -482,9 +483,9 @@ proc halve_groups {loads span} {
 # the tree above, and builds a small tree below it. In top-full-19 one gate
 # of each home-agent ingress entry clocked 122 registers spread over up to
 # 187 um (half perimeter); the tree builder put three levels of buffers and
-# 77 um of wire on average between the gate and a register, and those
-# registers came 15 to 30 ps after the rest at SS and 30 to 50 ps at FF,
-# where the wires count for more. A gate that clocks other gates is cloned
+# 77 um of wire on average between the gate and a register, and the latest
+# of those registers came 14 ps after the latest of the rest at SS and
+# 27 ps at FF, where the wires count for more (placement estimates). A gate that clocks other gates is cloned
 # after them, so that it groups their copies.
 proc clone_clock_gates {span_um} {
   set block [ord::get_db_block]
