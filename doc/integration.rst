@@ -257,7 +257,9 @@ present RTL is signed off (``port-signoff-6``). The top of the present RTL
 (``top-signoff-12``, on run ``top-full-19``) ended ``SIGNOFF FAIL`` with 28
 checks passed, timing, routing, DRC, LVS and IR among them: clocks failed
 and electrical is open, the row of ``signoff/pending``. The figures below
-are of that run.
+are of that run. The present flow changes the top's clock tree for the two
+clock items (*Plan*, section How the flow builds it); its layout has not
+been routed or signed off yet.
 
 =========================  ==================================================
 Item                       Best figure and what it means for the parent

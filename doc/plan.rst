@@ -724,12 +724,31 @@ the same stage (``flow/cts.tcl`` and ``flow/clock_balance.tcl``):
   buffers in front of a partition or SRAM pin stand beside the leaf's driver;
   placed in the middle of the block, as at first, one chain was legalized
   into the channel on the far side of a partition.
-- The leaves are balanced at the slow corner. The target is a percentile of
-  the leaf arrivals (90% in the partition, 95% at the top), and an early leaf
-  gets ``BUFx4f`` buffers in front of its sinks. The delay of one buffer is
-  measured on the previous round. A leaf that overshoots gives one back once.
-  Late leaves stay as they are, because hanging a leaf one level higher put it
-  on a long upper net and made it later still.
+- At the top, a clock gate whose loads spread wider than 80 um (half
+  perimeter) is cloned before the tree is built: its loads are halved into
+  groups no wider than that, and each group gets a copy of the gate at its
+  centre on the same clock, enable and test pins (31 gates, 144 copies on
+  the present RTL). A single gate of a home-agent ingress entry clocked 122
+  registers over up to 187 um, and the tree builder put three levels of
+  buffers and 77 um of wire on average behind it; those registers were the
+  latest of the top at SS and their means 19 to 32 ps after the ungated
+  registers' at FF, on placement estimates.
+- The leaves are balanced at the slow corner in the partition and at the
+  slow and fast corners at the top. The target is a percentile of the leaf
+  arrivals (90% in the partition, 95% at the top), and an early leaf gets
+  ``BUFx4f`` buffers in front of its sinks. At the top a leaf takes the
+  number of buffers that makes the larger of its two errors smallest, each in
+  its own corner's ps, with the partitions counted at their fast view's
+  insertion at FF. The delay of one buffer is measured on the previous
+  round. A leaf that overshoots gives one back once. Late leaves stay as
+  they are, because hanging a leaf one level higher put it on a long upper
+  net and made it later still.
+- At the top the routing stage balances the leaves once more, the same way,
+  on the global route's parasitics, before its repairs. On ``top-full-19``'s
+  clock-stage database the global route gave the top's registers a spread
+  of 98.3 ps at SS and 109.8 ps at FF, where the placement estimate gave
+  42.1 and 55.0 ps and the final extraction 101.1 and 103.7 ps, with the
+  same latest registers as the final (``make clock-estimate``).
 - The clock gates are ``ICGx4``. An ``ICGx1`` took 86 ps with a 150 ps slew
   into its branch, which made the gated branches of the partition 80 ps late.
 - The top's tree buffers, trunks and clock gates are SLVT; the partition's
@@ -821,8 +840,7 @@ Leaving the tree builder's dummy loads out of that centre, which had pulled
 the 4 slow pins' leaf onto an SRAM, left no register clock pin over 60 ps
 even at SS, and the partitions now aim 30 ps before the top's target, which
 put them about 25 ps earlier against the top's median: by the flat figures
-above, about 85 to 90 ps of skew at SS and 72 to 75 ps at FF. These two
-are the clock stage now. Routed and signed off (``top-full-11``,
+above, about 85 to 90 ps of skew at SS and 72 to 75 ps at FF. Routed and signed off (``top-full-11``,
 ``top-signoff-6``), they gave 43.5 ps of clock-pin slew at most at TT and
 a flat skew of 90.1 ps at SS (top registers 453.3 to 524.7 ps, partitions
 462.9 to 536.4 ps) and 79.1 ps at FF (``runs/top-full-11.rst``). The routed
@@ -831,6 +849,16 @@ skew is then 89.8 ps at SS and 80.6 ps at FF, with insertion delays of
 446.7 to 536.4 ps and 294.1 to 374.7 ps, and clock-pin slew at TT 43.2 ps
 at most (``make flat-clock`` and the ``clocks`` check on
 ``top-signoff-8``).
+
+On the present RTL the same clock stage missed both skew targets: the flat
+skew came to 112.1 ps at SS and 126.2 ps at FF in ``top-full-19``, on the
+home-agent ingress registers. The clock-gate copies and the balance at both
+corners described above are the clock stage now. On its database the flat
+clock check gives 75.5 ps at SS and 60.6 ps at FF on placement estimates,
+and 105.2 and 91.8 ps on the global route, where ``top-full-19``'s clock
+stage gave 142.4 and 153.9 ps and routed to 112.1 and 126.2 ps; the
+routing stage's balance on the global route comes after that
+(``runs/top-full-20.rst``). No routed figure of this flow exists yet.
 
 Hold closure
 ~~~~~~~~~~~~

@@ -28,13 +28,14 @@ if {$::env(ESTIMATE_FROM) eq "global_routing"} {
 } else {
   error "clock estimate: ESTIMATE_FROM is placement or global_routing, not '$::env(ESTIMATE_FROM)'"
 }
-# Tap cells carry no logic, and the check's netlists have none.
-set taps {}
+# Tap, decap and fill cells carry no logic, and the check's netlists have
+# none.
+set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match TAPCELL* [$master getName]]} {
-      lappend taps [$master getName]
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} {
+      lappend physical [$master getName]
     }
   }
 }
-write_verilog -remove_cells $taps $folder/layout/final.v
+write_verilog -remove_cells $physical $folder/layout/final.v

@@ -117,3 +117,5 @@ top-full-19 groute,cqt_top,global_route (after setup and hold repair),-43.6,-334
 top-full-19 eco,cqt_top,eco (swap ECO on the extraction; 632 slew misses at SS on the via stage's extraction),25.4,0.0,,-2.5,,0,9526.7,47.0,56385,top-full-19.rst
 top-full-19 eco_route,cqt_top,routed ECO (49 partition-pin buffers and 9 delay cells; detailed route of the die from the guides after a restart),,,,,,0,,,,top-full-19.rst
 top-full-19 final,cqt_top,final (second swap ECO on the routed ECO; top-signoff-12 SIGNOFF FAIL on clocks with electrical open),8.4,0.0,,4.9,,0,9534.4,47.1,56443,top-full-19.rst
+top-full-20 cts,cqt_top,cts (31 clock gates cloned into 144 copies; leaves balanced at SS and FF),-0.8,-1.2,,9.4,,,9636.3,47.1,56284,top-full-20.rst
+top-full-20 groute,cqt_top,global_route (after the clock balance on the global route and setup and hold repair),-0.6,-0.6,,7.0,0,,9902.6,47.3,58577,top-full-20.rst

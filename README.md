@@ -27,11 +27,23 @@ The head's RTL makes every ready a register of its own clock (commit
 `make THREADS=12 signoff`, a second `make THREADS=12 signoff` on the same
 `build/` finishing the top after the first was stopped (runs
 `port-full-7` and `top-full-19`, record `runs/top-full-19.rst`, flow of
-commit `2971ed7`). The figures below are from those runs. The head's flow
-adds a clock ECO stage that is off (`flow/eco_clock.tcl`) and moves the
-swap ECO's flavour list into `flow/flavours.tcl`; after the move the swap
-ECO stages of both levels wrote the same databases, byte for byte, as in
-those runs.
+commit `2971ed7`). The figures below are from those runs.
+
+The head's flow (commits `614d63d` to `62ef0ba` and the comment fixes
+after them) changes the top's clock tree: clock gates whose loads spread
+wider than 80 um are cloned over them before the tree is built, the leaves
+are balanced at SS and FF, and the routing stage balances them once more
+on the global route; the top's detailed route is a stage of its own. The
+partition's stages do what they did (its clock stage and views came out
+byte for byte the same). On the top's new clock-stage database the
+project's flat clock check gives 75.5 ps at SS and 60.6 ps at FF on
+placement estimates and 105.2 and 91.8 ps on the global route, which read
+142.4 and 153.9 ps on `top-full-19`'s (record `runs/top-full-20.rst`).
+The head's top (`top-full-20`) has run through its clock stage and the
+global-route part of its routing stage (setup -0.6 ps and hold +7.0 ps on
+the global route, no overflow); its detailed route and every stage after
+it are still to run, so it has no routed database, no sign-off and no
+figure in the table below.
 
 - The partition `cqt_port` is **signed off**: `SIGNOFF PASS cqt_port: 29
   passed` (`port-signoff-6`, and again `port-signoff-7` with the same
@@ -98,19 +110,18 @@ Closed on the head:
 
 Open:
 
-- Top clock skew (`cqt_top:clocks`, failed): six port registers of
-  `g_request[1].u_ha_ingress` sit 60.4 ps after the port registers' mean at
-  FF (limit 58.8 ps), and the flat clock skew is 112.1 ps at SS and
-  126.2 ps at FF (limit 100 ps), from the FIFO registers of both request
-  lanes. The clock stage's balance, which judges the leaves at SS on
-  placement estimates and can only delay early leaves, reported the FIFO
-  leaves late, and the six port registers sit behind two delay buffers
-  that it added. A clock ECO of flavour swaps on the routed database
-  (`flow/eco_clock.tcl`, off) narrowed the port skew by 1.6 ps only, since
-  the clock gates above are SLVT already; the mend belongs in the clock
-  stage (`runs/top-full-19.rst`, section Clock skew at the home-agent
-  ingress). `top-full-16`, on the RTL before the readies became registers,
-  passed both.
+- Top clock skew (`cqt_top:clocks`, failed in `top-signoff-12`): six port
+  registers of `g_request[1].u_ha_ingress` sit 60.4 ps after the port
+  registers' mean at FF (limit 58.8 ps), and the flat clock skew is
+  112.1 ps at SS and 126.2 ps at FF (limit 100 ps), from the FIFO
+  registers of both request lanes, each lane's gates clocking 122
+  registers over up to 187 um behind three buffer levels. The head's clock
+  stage mends that (gate copies, balance at both corners, a second
+  balance on the global route); it is judged on estimates only, and its
+  routed layout and sign-off are still to run (`runs/top-full-20.rst`). A
+  clock ECO of flavour swaps on the routed database (`flow/eco_clock.tcl`,
+  outside the build, run at commit `7899502` on `top-full-19`) narrowed the
+  port skew by 1.6 ps only.
 - Top slew (`cqt_top:electrical`, the row of `signoff/pending`): 636 pins
   over 320 ps at SS in `top-signoff-12`, on nets that run over 100 um down
   a channel between the strip and the south margin; no capacitance miss
@@ -216,9 +227,13 @@ clock, share and reset-path checks (`make checks`), the scan shift simulation th
 pass. Stage targets: `make synth`, `make place`, `make route`, `make final`,
 `make views`, `make pictures`, `make layer-probe` (the top's global route
 alone on its clock-stage database, with the layer settings given), and
-`make model` for the protocol models. `make FINISH_FROM_cqt_top=eco_clock`
-adds the clock ECO of `flow/eco_clock.tcl` to the top ahead of its final
-stage; the flow leaves it off.
+`make model` for the protocol models. `make clock-estimate
+ESTIMATE_STAGE=cts ESTIMATE_FROM=global_routing` (or `placement`) runs the
+flat clock check on a built stage database of the top with estimated
+parasitics, to judge a clock tree before detailed routing. `make
+FINISH_FROM_cqt_top=eco_clock` adds the clock ECO of `flow/eco_clock.tcl`
+to the top ahead of its final stage; the flow leaves it off (last run at
+commit `7899502`).
 `make handoff HANDOFF_RUN_cqt_port=<run> HANDOFF_RUN_cqt_top=<run>` writes
 the integration views of the final databases to `build/handoff/`.
 Build output goes to `build/`, which may be a link to a folder outside the
