@@ -86,7 +86,17 @@ Database, parasitics                        SS                   FF
 ``top-full-19`` final, routed extraction    112.1 (101.1)        126.2 (103.7)
 ``top-full-20`` clock stage, placement      75.5 (32.8)          60.6 (28.3)
 ``top-full-20`` clock stage, global route   105.2 (58.3)         91.8 (51.6)
+``top-full-20`` routing stage, global route  79.9                72.5
 ==========================================  ===================  ===================
+
+The last row is ``make clock-estimate ESTIMATE_STAGE=grouted
+ESTIMATE_FROM=global_routing`` on the routing stage's saved database,
+after its balance and repairs: insertion 466.2 to 546.1 ps at SS and
+303.1 to 375.6 ps at FF, latest ``g_request[1].u_ha_ingress.fifo_kept[697]``
+at SS and ``forward_header[910]`` at FF, earliest a register-file clock pin
+of ``u_port3`` and of ``u_port0``. Both pass the 100 ps target on the
+estimate that read ``top-full-19`` about 30 ps worse than its routed
+extraction.
 
 The global route reproduces the final's spread of the top's registers and
 its latest registers (the request lanes' FIFO and input registers); it

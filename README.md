@@ -41,7 +41,8 @@ placement estimates and 105.2 and 91.8 ps on the global route, which read
 142.4 and 153.9 ps on `top-full-19`'s (record `runs/top-full-20.rst`).
 The head's top (`top-full-20`) has run through its clock stage and the
 global-route part of its routing stage (setup -0.6 ps and hold +7.0 ps on
-the global route, no overflow); its detailed route and every stage after
+the global route, no overflow; flat clock skew 79.9 ps at SS and 72.5 ps
+at FF on its global-route estimate); its detailed route and every stage after
 it are still to run, so it has no routed database, no sign-off and no
 figure in the table below.
 
