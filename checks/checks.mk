@@ -150,6 +150,9 @@ checks-bad-inputs: $(call seq_libs,SS)
 	  $(call tiny_sta,clock_late,CHECK_SPEF=$(TINY)/tiny_top_late_clock.spef,flat_clock)) \
 	$(call expect_fail,flat_clock late partition clock insertion,insertion [0-9.]+ ps at .* over 595,\
 	  $(call tiny_sta,clock_late,CHECK_SPEF=$(TINY)/tiny_top_late_clock.spef,flat_clock)) \
+	$(call expect_fail,flat_clock late ring_clk insertion,ring_clk insertion [0-9.]+ ps at ring_reg/CLK over 595,\
+	  $(call tiny_sta,clock_late_ring,CHECK_NETLISTS="$(TINY)/tiny_top_late_ring.v $(TINY)/tiny_port.v" \
+	    CHECK_SPEF=$(TINY)/tiny_top_late_ring.spef CHECK_SDC="func=$(TINY)/tiny_top_late_ring.sdc",flat_clock)) \
 	$(call expect_fail,flat_clock late register-file read clock,skew [0-9.]+ ps over 100. from .* to u_port[01]/queue_ram/rclk,\
 	  $(call tiny_sta,clock_late_rclk,CHECK_BLOCK_SPEF=$(TINY)/tiny_port_late_rclk.spef,flat_clock)) \
 	$(call expect_fail,flat_clock register files left out,0 of 2 register-file clock pins found in u_port0,\

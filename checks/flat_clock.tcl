@@ -1,4 +1,4 @@
-# Flat core_clk insertion and skew over every flop, SRAM and register-file clock pin of both levels, one corner per session
+# Flat core_clk insertion and skew over every flop, SRAM and register-file clock pin of both levels, and the insertion of every other clock that enters at a top port, one corner per session
 set ::load_only 1
 source [file join [file dirname [info script]] flat_timing.tcl]
 
@@ -107,7 +107,21 @@ if {[catch {
   # arrivals
   # The arrival of a sink is the midpoint of its early and late arrival, so that the
   # 5% OCV derates of the timing checks do not count as tree skew. Flops of ring_clk
-  # alone are left out, but a macro clock pin off core_clk is an error.
+  # alone are left out of the skew, but a macro clock pin off core_clk is an error.
+  # The insertion limit holds from every top clock port, so the flops of another
+  # clock that enters at a port of the top (ring_clk) are timed for insertion alone.
+  set port_clocks [dict create]
+  foreach other [all_clocks] {
+    set name [get_name $other]
+    if {$name eq "core_clk"} {
+      continue
+    }
+    set sources [get_property $other sources]
+    if {[llength $sources] && [llength [get_ports -quiet [lmap source $sources { get_full_name $source }]]] == [llength $sources]} {
+      dict set port_clocks $name $other
+    }
+  }
+  set other_arrivals [dict create]
   set arrivals {}
   set other_clocks 0
   foreach {name pin kind} $sinks {
@@ -115,6 +129,17 @@ if {[catch {
     if {"core_clk" ni $clocks} {
       if {$kind eq "flop" && [llength $clocks]} {
         incr other_clocks
+        foreach other $clocks {
+          if {[dict exists $port_clocks $other]} {
+            set times [clock_arrival $pin [dict get $port_clocks $other]]
+            if {![llength $times]} {
+              lappend unclocked "$name ($other)"
+              continue
+            }
+            lassign $times early late
+            dict lappend other_arrivals $other [list [sta::time_sta_ui [expr {($early + $late) / 2}]] $name]
+          }
+        }
       } else {
         lappend unclocked $name
       }
@@ -167,7 +192,7 @@ set nouns {sram SRAM regfile register-file}
 set failures {}
 set report [open $out_dir/$corner.rpt w]
 puts $report "core_clk arrival at $corner, func mode, midpoint of early and late (ps)"
-puts $report "$other_clocks flop clock pins on other clocks only are left out.\n"
+puts $report "$other_clocks flop clock pins on other clocks only are left out of the skew; those of another top clock port are timed for insertion (last rows).\n"
 puts $report [format "%-10s %-14s %6s %8s %8s %8s %8s" level sinks pins expected earliest latest spread]
 set levels [concat top $blocks [expr {[llength $blocks] ? "partitions" : ""}]]
 foreach level $levels {
@@ -204,6 +229,16 @@ foreach level $levels {
     puts $report [format "%-10s %-14s %6d %8s %s" $level [dict get $labels $kind] $count $want $figures]
   }
 }
+foreach other [dict keys $port_clocks] {
+  if {![dict exists $other_arrivals $other]} {
+    lappend failures "no flop clock pins of $other, a clock of a top port"
+    continue
+  }
+  set times [lsort -real -index 0 [dict get $other_arrivals $other]]
+  puts $report [format "%-10s %-14s %6d %8s %8.1f %8.1f %8.1f" $other "flops (all)" [llength $times] - \
+    [lindex $times 0 0] [lindex $times end 0] [expr {[lindex $times end 0] - [lindex $times 0 0]}]]
+  dict set other_arrivals $other $times
+}
 puts $report "\nearliest sinks"
 foreach arrival [lrange $arrivals 0 9] {
   puts $report [format "%8.1f  %s" {*}[lrange $arrival 0 1]]
@@ -220,8 +255,16 @@ if {$skew > $skew_limit} {
 if {$latest > $insertion_limit} {
   lappend failures [format "insertion %.1f ps at %s over %.0f" $latest $latest_pin $insertion_limit]
 }
+set others ""
+dict for {other times} $other_arrivals {
+  lassign [lindex $times end] other_latest other_pin
+  append others [format "; %s insertion %.1f to %.1f ps, latest %s" $other [lindex $times 0 0] $other_latest $other_pin]
+  if {$other_latest > $insertion_limit} {
+    lappend failures [format "%s insertion %.1f ps at %s over %.0f" $other $other_latest $other_pin $insertion_limit]
+  }
+}
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-set line [format "%s flat_clock %s: %d flop, %d SRAM and %d register-file clock pins, insertion %.1f to %.1f ps, skew %.1f ps, latest %s, earliest %s" \
-  $verdict $corner {*}[dict values $totals] $earliest $latest $skew $latest_pin $earliest_pin]
+set line [format "%s flat_clock %s: %d flop, %d SRAM and %d register-file clock pins, insertion %.1f to %.1f ps, skew %.1f ps, latest %s, earliest %s%s" \
+  $verdict $corner {*}[dict values $totals] $earliest $latest $skew $latest_pin $earliest_pin $others]
 write_summary $summary [concat [list $line] [lmap failure $failures { string cat "  " $failure }]]
 exit [expr {$verdict eq "FAIL"}]

@@ -610,6 +610,8 @@ Check                     What is measured                                    Li
                           every flop, SRAM and register-file clock pin of
                           both levels
 ``flat-clock``            latest minus earliest of those arrivals             at most 100 ps
+``flat-clock``            arrival of every other clock that enters at a top   at most 595 ps
+                          port (``ring_clk``) at each flop of that clock
 ``shares``                ``hold*`` instances over the cell area, for the     under 10%
                           partition, the top, and four partitions with the
                           top
@@ -632,6 +634,10 @@ gates are not sinks. The report gives each level and kind of sink a row of
 its own (the top's flops and SRAMs, each partition copy's flops and register
 files), and the check fails unless it finds exactly 8 SRAM clock pins at the
 top and 16 register-file clock pins in each copy, all on ``core_clk``.
+The insertion limit of the specification holds from every top clock port,
+so the flops clocked only by another clock of a top port (``ring_clk``)
+are left out of the skew and timed for insertion alone, on rows of their
+own in the report.
 
 A session fails when a file is missing, a module is left as a black box, a
 leaf has no Liberty view, a driver with loads has no or partial parasitics, a
@@ -669,7 +675,10 @@ Bad inputs
 ``make checks-bad-inputs`` (in CI) runs each script on small inputs in
 ``tests/cases/``: a hand-written two-level design in ``checks_flat/``
 (``tiny_top`` with two copies of ``tiny_port``, flops, a clock gate and one SRAM
-of each kind) and two fact files. Each case must fail with its own line and
+of each kind) and two fact files. The late register-file clock, the register file
+left out and the late ``ring_clk`` flop (``tiny_top_late_ring``) are
+generated from the hand-written files by
+``tests/cases/gen_checks_flat_cases.py``. Each case must fail with its own line and
 each control must pass.
 
 ==============================================  ==============================================
@@ -685,6 +694,8 @@ shift mode with the kit's own SEQ Liberty       ``2 register clock pins without 
 6 kohm, 20 fF ahead of a register file's rclk   ``skew 290.8 ps over 100, from
                                                 u_port0/capture_reg/CLK to
                                                 u_port1/queue_ram/rclk``
+30 kohm, 30 fF ahead of a ``ring_clk`` flop     ``ring_clk insertion 667.7 ps at
+                                                ring_reg/CLK over 595``
 register file left out of the partition         ``0 of 2 register-file clock pins found in
                                                 u_port0``
 partition netlist left out                      ``Creating black box for u_port0``

@@ -8,6 +8,13 @@ generated and committed with this script.
   tiny_port_late_rclk.spef  tiny_port.spef with the register file's rclk behind
                             6 kohm and 20 fF, so it arrives well after the flops
   tiny_port_no_regfile.v    tiny_port.v without the register file
+  tiny_top_late_ring.v      tiny_top.v with a ring_clk input port and one
+                            register on it
+  tiny_top_late_ring.spef   tiny_top.spef with that port's net behind
+                            30 kohm and 30 fF, so that ring_clk reaches its
+                            register well past the insertion limit
+  tiny_top_late_ring.sdc    tiny_top.sdc with ring_clk on that port,
+                            asynchronous to core_clk
 """
 
 import os
@@ -56,5 +63,60 @@ def no_regfile():
     write("tiny_port_no_regfile.v", text)
 
 
+def late_ring():
+    text = read("tiny_top.v")
+    text = replace(text, "// Hand-written top with two copies of tiny_port for the flat checks' bad inputs\n",
+                   "// " + NOTE.format("tiny_top.v") + "\n")
+    text = replace(text, "module tiny_top (core_clk, scan_en, d, q);\n  input core_clk;\n",
+                   "module tiny_top (core_clk, ring_clk, scan_en, d, q);\n"
+                   "  input core_clk;\n  input ring_clk;\n")
+    text = replace(text, "  wire capture_qn;\n", "  wire capture_qn;\n  wire ring_qn;\n")
+    text = replace(text, "endmodule\n",
+                   "  DFFHQNx1_ASAP7_75t_R ring_reg (.D(ring_qn), .CLK(ring_clk), .QN(ring_qn));\n"
+                   "endmodule\n")
+    write("tiny_top_late_ring.v", text)
+
+    text = read("tiny_top.spef")
+    text = replace(text, '*PROGRAM "hand-written"',
+                   '*PROGRAM "gen_checks_flat_cases.py"')
+    text = "// " + NOTE.format("tiny_top.spef") + "\n" + text
+    text = replace(text, "*PORTS\ncore_clk I\n", "*PORTS\ncore_clk I\nring_clk I\n")
+    text = text.rstrip("\n") + "\n\n" + """*D_NET ring_clk 0.0310
+*CONN
+*P ring_clk I
+*I ring_reg:CLK I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 ring_clk 0.0005
+2 ring_clk:1 0.0300
+3 ring_reg:CLK 0.0005
+*RES
+1 ring_clk ring_clk:1 30000
+2 ring_clk:1 ring_reg:CLK 10
+*END
+
+*D_NET ring_qn 0.0010
+*CONN
+*I ring_reg:QN O *D DFFHQNx1_ASAP7_75t_R
+*I ring_reg:D I *D DFFHQNx1_ASAP7_75t_R
+*CAP
+1 ring_reg:QN 0.0005
+2 ring_reg:D 0.0005
+*RES
+1 ring_reg:QN ring_reg:D 10
+*END
+"""
+    write("tiny_top_late_ring.spef", text)
+
+    text = read("tiny_top.sdc")
+    text = replace(text, "# tiny_top in functional mode, for the flat checks' bad inputs\n",
+                   "# " + NOTE.format("tiny_top.sdc") + "\n")
+    text = replace(text, "create_clock -name core_clk -period 1176 [get_ports core_clk]\n",
+                   "create_clock -name core_clk -period 1176 [get_ports core_clk]\n"
+                   "create_clock -name ring_clk -period 5000 [get_ports ring_clk]\n"
+                   "set_clock_groups -asynchronous -group core_clk -group ring_clk\n")
+    write("tiny_top_late_ring.sdc", text)
+
+
 late_rclk()
 no_regfile()
+late_ring()
