@@ -35,12 +35,16 @@ the routed top (``make checks`` on ``top-signoff-1``) measured 535 to 717 ps
 at the top's registers and 560 to 630 ps at the partitions' at the slow
 corner, over the 595 ps limit; the second (``make checks`` on
 ``top-signoff-2``) measured 422.5 to 496.1 ps at the top's registers and
-453.9 to 530.5 ps at the partitions', within it. The present layout
-(``make flat-clock`` on ``top-signoff-8``, run ``top-full-12``) measures
-446.7 to 536.4 ps at the slow corner and 294.1 to 374.7 ps at the fast one
-over every register, SRAM and register-file clock pin of both levels, and
-the mean over the top's port registers is 486.0 ps at SS, 385.6 ps at TT
-and 333.3 ps at FF (the ``clocks`` check of ``top-signoff-8``). The
+453.9 to 530.5 ps at the partitions', within it. The latest layout, run
+``top-full-20`` finished from its via stage (``make flat-clock`` on
+``top-signoff-13``), measures 444.6 to 529.0 ps at the slow corner and
+295.4 to 356.6 ps at the fast one over every register, SRAM and
+register-file clock pin of both levels, with ``ring_clk`` at 477.9 to
+552.7 ps and 309.1 to 381.8 ps; the sign-off's reference register, the
+top port register nearest the port registers' mean, is clocked at
+477.4 ps at SS, 375.1 ps at TT and 321.0 ps at FF (the ``clocks`` check of
+``top-signoff-13``). That layout lacks the routed ECO (*Alphecca-CQT design plan*,
+section How the flow builds it). The
 partition's port registers are
 clocked 245 ps after its pin on average, with a spread of 17 ps (sign-off run
 ``port-signoff-2``).

@@ -858,7 +858,12 @@ clock check gives 75.5 ps at SS and 60.6 ps at FF on placement estimates,
 and 105.2 and 91.8 ps on the global route, where ``top-full-19``'s clock
 stage gave 142.4 and 153.9 ps and routed to 112.1 and 126.2 ps; the
 routing stage's balance on the global route comes after that
-(``runs/top-full-20.rst``). No routed figure of this flow exists yet.
+(``runs/top-full-20.rst``). Routed and extracted (``top-full-20``
+finished from its via stage, ``top-signoff-13``), the flat skew is
+84.4 ps at SS and 61.2 ps at FF, ``core_clk`` insertion at most 529.0 ps
+and ``ring_clk`` insertion at most 552.7 ps at SS, and the sign-off's
+port-register skew check passes at every corner. The flow's own final
+of that run, after the routed ECO, is not built yet.
 
 Hold closure
 ~~~~~~~~~~~~

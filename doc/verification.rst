@@ -752,7 +752,26 @@ flat clock, FF              insertion 286.0 to 368.9 ps, skew 82.9 ps
 shares                      10 of 10 pass
 ==========================  =================================================
 
-The same runs' sign-off of the top fails ``equiv``, ``rtl`` and one
+The latest run, on ``port-signoff-8`` and ``top-signoff-13`` (run
+``top-full-20`` finished from its via stage, without the routed ECO;
+record ``runs/top-full-20.rst``):
+
+==========================  =================================================
+Check                       Result
+==========================  =================================================
+flat timing, SS             setup -32.1 ps at one write-data output in
+                            ``func`` (open), +456.0 ps in ``shift``; hold
+                            -3.2 ps at ``node_in_ready`` in both modes (open)
+flat timing, FF             setup +121.4 ps, hold +3.4 ps, both modes
+flat clock, SS              insertion 444.6 to 529.0 ps, skew 84.4 ps;
+                            ``ring_clk`` 477.9 to 552.7 ps
+flat clock, FF              insertion 295.4 to 356.6 ps, skew 61.2 ps;
+                            ``ring_clk`` 309.1 to 381.8 ps
+shares                      10 of 10 pass
+reset paths                 pass, 20 synchronizer flops
+==========================  =================================================
+
+The first two runs' sign-off of the top fails ``equiv``, ``rtl`` and one
 gate-level run on one functional fault of the flow: the scan restitch after
 the clock tree re-drove a net that fed a register read multiplexer as well
 as ``scan_out[4]``. The scan shift simulation does not see it, since it

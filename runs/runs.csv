@@ -119,3 +119,6 @@ top-full-19 eco_route,cqt_top,routed ECO (49 partition-pin buffers and 9 delay c
 top-full-19 final,cqt_top,final (second swap ECO on the routed ECO; top-signoff-12 SIGNOFF FAIL on clocks with electrical open),8.4,0.0,,4.9,,0,9534.4,47.1,56443,top-full-19.rst
 top-full-20 cts,cqt_top,cts (31 clock gates cloned into 144 copies; leaves balanced at SS and FF),-0.8,-1.2,,9.4,,,9636.3,47.1,56284,top-full-20.rst
 top-full-20 groute,cqt_top,global_route (after the clock balance on the global route and setup and hold repair),-0.6,-0.6,,7.0,0,,9902.6,47.3,58577,top-full-20.rst
+top-full-20 droute,cqt_top,detailed_route (14791 s; 0 router violations),,,,,,0,9902.6,47.3,58577,top-full-20.rst
+top-full-20 eco,cqt_top,eco (swap ECO on the routed extraction: setup -90.9 -> -28.8 ps on one output; hold -17.8 -> -13.6 ps),-28.8,-28.8,,-13.6,,,9902.6,47.3,58577,top-full-20.rst
+top-full-20 vias-finish,cqt_top,final from the via stage (routed ECO and second swap ECO not run; top-signoff-13 SIGNOFF FAIL on slack with electrical open; clocks pass),-28.8,-28.8,,-13.6,,0,9902.6,47.3,58577,top-full-20.rst

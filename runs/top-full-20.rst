@@ -78,25 +78,28 @@ database with estimated parasitics (the same at both corners) and the
 partition's sign-off netlist and parasitics. Skew in ps, with the top's
 register spread in brackets:
 
-==========================================  ===================  ===================
-Database, parasitics                        SS                   FF
-==========================================  ===================  ===================
-``top-full-19`` clock stage, placement      75.3 (42.1)          90.1 (55.0)
-``top-full-19`` clock stage, global route   142.4 (98.3)         153.9 (109.8)
-``top-full-19`` final, routed extraction    112.1 (101.1)        126.2 (103.7)
-``top-full-20`` clock stage, placement      75.5 (32.8)          60.6 (28.3)
-``top-full-20`` clock stage, global route   105.2 (58.3)         91.8 (51.6)
-``top-full-20`` routing stage, global route  79.9                72.5
-==========================================  ===================  ===================
+================================================  ===================  ===================
+Database, parasitics                              SS                   FF
+================================================  ===================  ===================
+``top-full-19`` clock stage, placement            75.3 (42.1)          90.1 (55.0)
+``top-full-19`` clock stage, global route         142.4 (98.3)         153.9 (109.8)
+``top-full-19`` final, routed extraction          112.1 (101.1)        126.2 (103.7)
+``top-full-20`` clock stage, placement            75.5 (32.8)          60.6 (28.3)
+``top-full-20`` clock stage, global route         105.2 (58.3)         91.8 (51.6)
+``top-full-20`` routing stage, global route       79.9                 72.5
+``top-full-20`` via finish, routed extraction     84.4                 61.2
+================================================  ===================  ===================
 
-The last row is ``make clock-estimate ESTIMATE_STAGE=grouted
+The routing stage's row is ``make clock-estimate ESTIMATE_STAGE=grouted
 ESTIMATE_FROM=global_routing`` on the routing stage's saved database,
 after its balance and repairs: insertion 466.2 to 546.1 ps at SS and
 303.1 to 375.6 ps at FF, latest ``g_request[1].u_ha_ingress.fifo_kept[697]``
 at SS and ``forward_header[910]`` at FF, earliest a register-file clock pin
 of ``u_port3`` and of ``u_port0``. Both pass the 100 ps target on the
 estimate that read ``top-full-19`` about 30 ps worse than its routed
-extraction.
+extraction. The last row is the project's flat clock check on the
+sign-off extraction of ``top-signoff-13`` (section Sign-off of the
+via-stage finish).
 
 The global route reproduces the final's spread of the top's registers and
 its latest registers (the request lanes' FIFO and input registers); it
@@ -154,23 +157,128 @@ cell area                   9,526.7 um2         9,902.6 um2
 The 2,192 more cells are the gate copies and the delay buffers of the two
 balances; the area is 3.9% more.
 
-``top-full-20`` is not finished: there is no routed figure, no picture and
-no sign-off of this flow yet. The stages still to run are the detailed
-route (``flow/droute.tcl``, from ``grouted.odb``), the swap ECO, the via stage, the routed ECO, the
-second swap ECO and the final stage, then ``make signoff`` with the
-project's checks; ``make THREADS=12 signoff`` on this ``build/`` starts
-where the saved databases end. The partition's clock stage and views will
-run once more first, since comments of ``flow/clock_balance.tcl`` changed
-after its last run; on each of its earlier runs of this flow they wrote the same databases as before.
+Detailed route, swap ECO and via stage
+--------------------------------------
 
-What is known from the estimates: the flat skew on the global route of the
-new clock stage, before the routing stage's balance, is 105.2 ps at SS and
-91.8 ps at FF. The same estimate read ``top-full-19``'s clock stage 30.3
-and 27.7 ps worse than its final extraction. The routing stage's balance
-then narrowed the top's ``core_clk`` leaves to 523.1 to 574.1 ps at SS and
-292.7 to 349.4 ps at FF on the global route; whether the flat skew and the
-port registers' skew pass on the routed layout is what the rest of the run
-decides. Two things to read in it: the leaves late at FF only, which the
-balance cannot move, and ``ring_clk``'s insertion (607.3 ps at most on the
-global route, 30 ps after its partitions by the advance), which no limit
-of the specification names but which is new.
+``make THREADS=12 signoff`` on this ``build/`` (flow of commit
+``79e705f``) ran the partition's clock stage again (same database, so
+nothing after it ran) and then the top's detailed route from
+``grouted.odb``: 14,791 s, with the detailed router's first two
+iterations at 69 and 86 minutes (22,957 and 4,453 violations; 38 and 51
+minutes in ``top-full-19``'s routed ECO, whose route is the same size) and
+0 violations at the end. The partition's sign-off ran beside the first
+27 minutes of it, which is part of the slower start. 1,164,538 um of wire.
+
+The swap ECO read the routed extraction at setup -90.9 ps and hold
+-17.8 ps and left setup -28.8 ps on one output (``ll2_wd_data[104]``,
+the next at +25.6 ps) and hold -13.6 ps on four registers of
+``g_decoder[0].u_hdm_decoder`` and one of ``g_request[0].u_ha_ingress``
+(657 swaps; 58,577 cells, 9,902.6 um2, 5.8% hold buffers, 5.0% SLVT). The
+via stage took out 68 supply vias.
+
+The routed ECO (about two hours of detailed route in ``top-full-19``), the
+second swap ECO and the final stage from them did not run: they did not
+fit in the time left. To read the routed clock tree at sign-off, the top
+was finished from the via stage's database instead (``make
+FINISH_FROM_cqt_top=vias build/cqt_top/final.odb``) and signed off as
+``top-signoff-13``, with the project's checks on it. That layout lacks the
+routed ECO's delay cells and partition-pin buffers, so its timing and slew
+figures are not those of the flow's final.
+
+Sign-off of the via-stage finish (``top-signoff-13``)
+-----------------------------------------------------
+
+``signoff run signoff/cqt_top.toml -j 10 --out
+build/signoff/cqt_top_b`` on the via-stage finish, with the partition's
+sign-off of the same session (``port-signoff-8``: ``SIGNOFF PASS
+cqt_port: 29 passed``, the figures of ``port-signoff-7`` on the same
+partition database, under signoff 1.6d). Checks as they reported (the DRC
+check had not reported when this record was written; see README):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   FAIL  slack        38 of 39 items passed
+         fail output_setup/func/SS: -0.034933 ns (at least 0), ll2_wd_data[104]$_DFF_P_/QN to ll2_wd_data[104]; 1 of 1646 endpoints miss
+   OPEN  electrical   1 of 13 items passed
+         fail slew/func/SS: 669 pins over; worst wire29404/A 0.749 ns (at most 0.32)
+         fail capacitance/func/SS: 1 pins over; worst hold40450/Y 26.09 fF (at most 23.04)
+   PASS  size, placement, design, structure, equiv, parasitics, corners,
+         crossings, grid, coverage, rtl, macros, bench, gatesim, power,
+         mutants, lvs, ir, routing, exceptions, constrained, sdc
+
+Worst slack of the sign-off's timing (``timing/func/CORNER/sta.tsv``):
+setup -34.9 ps at SS (that one output), +66.3 ps at TT, +126.7 ps at FF;
+hold +9.3 ps at SS, +8.2 ps at TT, +5.0 ps at FF.
+
+The clock targets of this issue of the layout pass:
+
+==========================================  ===================  ===================
+Figure                                      ``top-full-19``      ``top-full-20``,
+                                                                 via-stage finish
+==========================================  ===================  ===================
+sign-off ``clocks`` (port registers' skew)  FAIL, 60.4 ps at FF  PASS, 16 of 16
+flat clock skew, SS (limit 100 ps)          112.1 ps             84.4 ps
+flat clock skew, FF (limit 100 ps)          126.2 ps             61.2 ps
+``core_clk`` insertion, SS (limit 595 ps)   556.2 ps             444.6 to 529.0 ps
+``core_clk`` insertion, FF                  --                   295.4 to 356.6 ps
+``ring_clk`` insertion, SS (limit 595 ps)   not measured         477.9 to 552.7 ps
+``ring_clk`` insertion, FF                  not measured         309.1 to 381.8 ps
+hold buffers, top cell area                 --                   5.8%
+==========================================  ===================  ===================
+
+Flat clock check (``make flat-clock TOP_SIGNOFF=build/signoff/cqt_top_b``):
+
+.. code-block:: text
+
+   PASS flat_clock SS: 33973 flop, 8 SRAM and 64 register-file clock pins, insertion 444.6 to 529.0 ps, skew 84.4 ps, latest u_port0/g_class[0].u_window.g_slot[2].payload[23]$_DFF_P_/CLK, earliest g_buffer[0].u_wdata_buffer.g_beat[0].u_sram.u_macro/clk; ring_clk insertion 477.9 to 552.7 ps, latest u_ring_head.command_data[1]$_DFF_P_/CLK
+   PASS flat_clock FF: 33973 flop, 8 SRAM and 64 register-file clock pins, insertion 295.4 to 356.6 ps, skew 61.2 ps, latest u_port3/g_class[0].u_window.g_slot[2].payload[23]$_DFF_P_/CLK, earliest u_port0/g_class[0].u_queue.u_low.u_macro/rclk; ring_clk insertion 309.1 to 381.8 ps, latest u_port3/u_ring_node.ring_status[107]$_DFF_P_/CLK
+
+The latest sinks are now partition registers, not the request lanes'
+FIFO registers, and the write-data SRAMs are the earliest at SS. The
+global-route estimate of the routing stage (79.9 / 72.5 ps) read this
+layout 4.5 ps better at SS and 11.3 ps worse at FF than its extraction.
+
+Flat timing (``make flat-timing`` on the same folders):
+
+.. code-block:: text
+
+   FAIL flat_timing func SS: setup WNS -32.1 TNS -32.1 ps, 1 violating endpoints; hold WNS -3.2 TNS -3.2 ps, 1 violating endpoints
+   FAIL flat_timing shift SS: setup WNS 456.0 TNS 0.0 ps, 0 violating endpoints; hold WNS -3.2 TNS -3.2 ps, 1 violating endpoints
+   PASS flat_timing func FF: setup WNS 121.4 TNS 0.0 ps, 0 violating endpoints; hold WNS 3.4 TNS 0.0 ps, 0 violating endpoints
+
+   PASS flat_timing shift FF: setup WNS 815.4 TNS 0.0 ps, 0 violating endpoints; hold WNS 3.4 TNS 0.0 ps, 0 violating endpoints
+
+The flat hold miss at SS, in both modes, is ``node_in_ready`` of the top,
+from the input port ``ring_out_ready`` (``ring_clk``).
+
+Shares pass (10 of 10: hold buffers 5.8% of the top's cell area, 2.1% of
+the partition's, 3.4% of both levels; SLVT 5.0% at the top). ``make
+scan-shift``: 25 of 25 chains through both levels on the final netlists.
+``make xcheck``: ``XCHECK PASS: 69814 checks of the control outputs``.
+``make reset-paths``: ``PASS reset_paths: 20 synchronizer flops reached,
+no output and no other endpoint``. The layout picture of this finish is
+``runs/top-full-20.png`` (``make pictures PICTURE_STAGE=final``).
+
+What stays open on this layout, and why it is not the flow's final:
+
+- Setup at SS on one output, ``ll2_wd_data[104]`` (-34.9 ps at sign-off,
+  -32.1 ps flat, the next output at +25.6 ps in the flow's reading). The
+  swap ECO had no cell left to swap on it.
+- Hold: one flat endpoint at -3.2 ps at SS, ``node_in_ready`` from the
+  input port ``ring_out_ready`` (the sign-off's timing of the top with the partition's views passes
+  hold at every corner, +5.0 ps at FF). Such misses are what the routed
+  ECO's delay cells are for; it did not run.
+- Slew: 669 pins over 320 ps at SS, worst 0.749 ns (``top-full-19``: 636,
+  worst 0.891 ns), and one capacitance pin (``hold40450/Y``, 26.09 fF).
+  The routed ECO's buffers at the partitions' slow input pins (49 in
+  ``top-full-19``) are missing here; the worst pin is better than the
+  0.822 ns stated before, the count is 23 pins over the 646 stated
+  before.
+
+So the clock mend is read on a routed, extracted layout at sign-off and
+passes, but this layout is not signed off (``SIGNOFF FAIL`` on slack with
+electrical open), and the flow's own final (routed ECO, second swap ECO)
+of ``top-full-20`` has not been built. ``make THREADS=12 signoff`` on this
+``build/`` resumes at the routed ECO from the saved via-stage database.
+

@@ -17,47 +17,44 @@ queues.
 along the strip above the four partitions, the `ring_clk` trunks (magenta)
 down the channels to the partitions' west pins, the top's tree (yellow)
 over the north-west quarter and the eight write-data SRAMs (cyan). The
-routed top of the present RTL is in `runs/top-full-19.png`, its partition
-in `runs/port-full-7.png`.*
+routed top of the head's flow (`top-full-20`, finished from its via
+stage) is in `runs/top-full-20.png`, its partition in
+`runs/port-full-7.png`.*
 
 ## Targets and results
 
 The head's RTL makes every ready a register of its own clock (commit
-`b2ba9bf`). Both levels were built from it from an empty `build/` by
-`make THREADS=12 signoff`, a second `make THREADS=12 signoff` on the same
-`build/` finishing the top after the first was stopped (runs
-`port-full-7` and `top-full-19`, record `runs/top-full-19.rst`, flow of
-commit `2971ed7`). The figures below are from those runs.
+`b2ba9bf`). The head's flow (commits `614d63d` to `62ef0ba`) changes the
+top's clock tree: clock gates whose loads spread wider than 80 um are
+cloned over them before the tree is built, the leaves are balanced at SS
+and FF, and the routing stage balances them once more on the global
+route; the top's detailed route is a stage of its own. The partition's
+stages do what they did (`port-full-7`).
 
-The head's flow (commits `614d63d` to `62ef0ba` and the comment fixes
-after them) changes the top's clock tree: clock gates whose loads spread
-wider than 80 um are cloned over them before the tree is built, the leaves
-are balanced at SS and FF, and the routing stage balances them once more
-on the global route; the top's detailed route is a stage of its own. The
-partition's stages do what they did (its clock stage and views came out
-byte for byte the same). On the top's new clock-stage database the
-project's flat clock check gives 75.5 ps at SS and 60.6 ps at FF on
-placement estimates and 105.2 and 91.8 ps on the global route, which read
-142.4 and 153.9 ps on `top-full-19`'s (record `runs/top-full-20.rst`).
-The head's top (`top-full-20`) has run through its clock stage and the
-global-route part of its routing stage (setup -0.6 ps and hold +7.0 ps on
-the global route, no overflow; flat clock skew 79.9 ps at SS and 72.5 ps
-at FF on its global-route estimate); its detailed route and every stage after
-it are still to run, so it has no routed database, no sign-off and no
-figure in the table below.
+The top of the head's flow, run `top-full-20` (record
+`runs/top-full-20.rst`, flow of commit `79e705f`, `make THREADS=12
+signoff` on the `build/` of `top-full-19`), has been built through its
+detailed route, swap ECO and via stage. Its routed ECO, second swap ECO
+and final stage have not run yet (about 2.5 hours). To read the routed
+clock tree at sign-off, the top was finished from the via stage (`make
+FINISH_FROM_cqt_top=vias build/cqt_top/final.odb`) and signed off as
+`top-signoff-13`, with the project's checks. The top figures below are of
+that layout, which lacks the routed ECO's delay cells and partition-pin
+buffers; the partition figures are of `port-full-7` (`port-signoff-8`,
+signoff 1.6d, the same figures as `port-signoff-6` and `-7`).
 
 - The partition `cqt_port` is **signed off**: `SIGNOFF PASS cqt_port: 29
-  passed` (`port-signoff-6`, and again `port-signoff-7` with the same
-  figures).
-- The top `cqt_top` is **not signed off**: `SIGNOFF FAIL cqt_top (not
-  signed off): 28 passed; failed: clocks; open: electrical`
-  (`top-signoff-12`). Six port registers of one home-agent request lane
-  clock 60.4 ps after the port registers' mean at FF, over the 58.8 ps
-  limit, and 636 pins miss the slew limit at SS. The project's flat clock
-  check fails too (skew 112.1 ps at SS and 126.2 ps at FF, over 100 ps),
-  on the same lanes' registers. Timing, routing, LVS, DRC on the deck's
-  windows, IR, the bench, mutants and coverage pass at the top, and so do
-  the flat timing, shares and reset-path checks.
+  passed` (`port-signoff-8`).
+- The top `cqt_top` is **not signed off**. On the via-stage finish of
+  `top-full-20` (`top-signoff-13`) the clocks check passes (16 of 16, port
+  registers' skew within 58.8 ps at every corner), and so does the
+  project's flat clock check: skew 84.4 ps at SS and 61.2 ps at FF
+  (`top-full-19`: 112.1 and 126.2 ps), `core_clk` insertion up to
+  529.0 ps, `ring_clk` up to 552.7 ps. It fails on one output's setup at
+  SS (`ll2_wd_data[104]`, -34.9 ps), with slew open (669 pins at SS,
+  worst 0.749 ns) and one capacitance pin over (26.09 fF); flat timing
+  misses that output and one hold endpoint (-3.2 ps at SS). These are
+  what the routed ECO, which has not run on this layout, is there for.
 
 The table gives the specification's targets against what has been
 measured, with the run behind each figure (records in `runs/`). "Sign-off"
@@ -76,16 +73,17 @@ means the `signoff` command's own figure.
 | Partition slew and capacitance | at most 320 ps, 23.04 fF | 0 pins over; worst 307.9 ps, 14.97 fF at SS | `port-signoff-6` |
 | Partition utilization | 54% | 54.3% | `port-full-7` |
 | Partition IR drop | at most 1.0% (this level's share) | VSS 0.70%, VDD 0.68% | `port-signoff-6` |
-| Scan shift | every chain shifts | 25 of 25 chains through both levels on the final netlists, 5 of 5 on the partition alone; four-state check passes (69,814 checks) | `make scan-shift`, `make xcheck` on `port-full-7`, `top-full-19` |
-| Raw resets reach only the synchronizers | (constraints' reason) | passes on the final netlists, 20 synchronizer flops; 6 output ports reached on the synthesized netlists of `732b4f9` | `make reset-paths` on `top-signoff-12`, CI |
-| Top sign-off | SIGNOFF PASS | **FAIL**: 28 checks passing, clocks failed, electrical open | `top-signoff-12` |
-| Top setup, SS | slack >= 0 | registers +5.8 ps, outputs +36.7 ps | `top-signoff-12` |
-| Top hold, FF | slack >= 0 | +5.0 ps | `top-signoff-12` |
-| Top port registers' clock skew | at most 58.8 ps | 45.4 ps at SS, 53.4 ps at TT, 60.4 ps at FF (6 of 1,832 over; failed) | `top-signoff-12` |
-| Top slew and capacitance | at most 320 ps, 23.04 fF | 636 pins over 320 ps at SS, worst 0.891 ns (open); 0 pins over 23.04 fF, worst 20.89 fF | `top-signoff-12` |
+| Scan shift | every chain shifts | 25 of 25 chains through both levels on the final netlists, 5 of 5 on the partition alone; four-state check passes (69,814 checks) | `make scan-shift`, `make xcheck` on `port-full-7` and the via-stage finish of `top-full-20` |
+| Raw resets reach only the synchronizers | (constraints' reason) | passes on the final netlists, 20 synchronizer flops; 6 output ports reached on the synthesized netlists of `732b4f9` | `make reset-paths` on `top-signoff-13`, CI |
+| Top sign-off | SIGNOFF PASS | **FAIL** on slack (one output), electrical open, clocks pass; the DRC check's verdict is in the record | `top-signoff-13` |
+| Top setup, SS | slack >= 0 | -34.9 ps on one output (`ll2_wd_data[104]`; failed); TT +66.3 ps, FF +126.7 ps | `top-signoff-13` |
+| Top hold, FF | slack >= 0 | +5.0 ps (SS +9.3 ps, TT +8.2 ps) | `top-signoff-13` |
+| Top port registers' clock skew | at most 58.8 ps | within the limit at every corner (clocks check, 16 of 16) | `top-signoff-13` |
+| Top slew and capacitance | at most 320 ps, 23.04 fF | 669 pins over 320 ps at SS, worst 0.749 ns (open); 1 pin over 23.04 fF, `hold40450/Y` 26.09 fF (open) | `top-signoff-13` |
 | Top IR drop | at most 2% | VSS 1.41%, VDD 1.11% | `top-signoff-12` |
-| Flat timing | closed at SS and FF | func SS setup +6.6 ps, hold +7.1 ps; FF hold +5.0 ps; shift mode passes | `make checks` on `top-signoff-12` |
-| Flat clock | skew at most 100 ps, insertion at most 595 ps | skew 112.1 ps at SS, 126.2 ps at FF (failed); insertion up to 556.2 ps at SS | `make checks` on `top-signoff-12` |
+| Flat timing | closed at SS and FF | func SS setup -32.1 ps (one output), hold -3.2 ps (`node_in_ready` from `ring_out_ready`; failed); FF: setup +121.4 ps, hold +3.4 ps; shift SS hold -3.2 ps (same endpoint), shift FF passes | `make checks` on `top-signoff-13` |
+| Hold buffers | under 10% of cell area | top 5.8%, partition 2.1%, both levels 3.4% | `make checks` (shares) on `top-signoff-13` |
+| Flat clock | skew at most 100 ps, insertion at most 595 ps | skew 84.4 ps at SS, 61.2 ps at FF; `core_clk` insertion 444.6 to 529.0 ps at SS, `ring_clk` 477.9 to 552.7 ps | `make checks` on `top-signoff-13` |
 
 ## What is closed and what is open
 
@@ -105,28 +103,34 @@ Closed on the head:
   signed off: `SIGNOFF PASS cqt_port: 29 passed` (`port-signoff-6`), with
   its scan shift and the four-state check.
 - Scan shift through all 25 chains of the top's final netlist.
-- The top's timing at every corner and mode, routing (0 router markers),
-  LVS, DRC on the deck's windows and IR (`top-signoff-12`), and the flat
-  timing, shares and reset-path checks across both levels.
+- The top's clock skew, on the via-stage finish of `top-full-20`
+  (`top-signoff-13`): the sign-off's clocks check passes at every corner,
+  and the project's flat clock check passes at SS (84.4 ps) and FF
+  (61.2 ps), with `core_clk` and `ring_clk` insertion within 595 ps;
+  hold buffers are 5.8% of the top's cell area and 3.4% of both levels'.
+  The flow's own final of that run (after the routed ECO) is not built
+  yet, so this closes the clock tree, not the top.
+- On that layout: routing (0 router markers), LVS and IR pass at
+  sign-off, and hold at every corner with the partition's views; shares,
+  reset paths, scan shift and the four-state check pass.
 
 Open:
 
-- Top clock skew (`cqt_top:clocks`, failed in `top-signoff-12`): six port
-  registers of `g_request[1].u_ha_ingress` sit 60.4 ps after the port
-  registers' mean at FF (limit 58.8 ps), and the flat clock skew is
-  112.1 ps at SS and 126.2 ps at FF (limit 100 ps), from the FIFO
-  registers of both request lanes, each lane's gates clocking 122
-  registers over up to 187 um behind three buffer levels. The head's clock
-  stage mends that (gate copies, balance at both corners, a second
-  balance on the global route); it is judged on estimates only, and its
-  routed layout and sign-off are still to run (`runs/top-full-20.rst`). A
-  clock ECO of flavour swaps on the routed database (`flow/eco_clock.tcl`,
-  outside the build, run at commit `7899502` on `top-full-19`) narrowed the
-  port skew by 1.6 ps only.
-- Top slew (`cqt_top:electrical`, the row of `signoff/pending`): 636 pins
-  over 320 ps at SS in `top-signoff-12`, on nets that run over 100 um down
-  a channel between the strip and the south margin; no capacitance miss
-  is left. Six attempts missed (records `runs/top-full-8.rst`, `-9`,
+- The top's final of the head's flow: `top-full-20`'s routed ECO, second
+  swap ECO and final stage have not run (about 2.5 hours; `make
+  THREADS=12 signoff` resumes there on the saved via-stage database), so
+  the top has no sign-off of the flow's own final.
+- Top setup at SS on one output (`cqt_top:slack`, failed in
+  `top-signoff-13`): `ll2_wd_data[104]` at -34.9 ps (-32.1 ps flat), the
+  next output at +25.6 ps in the flow's reading; the swap ECO had no cell
+  left to swap on it. Flat hold misses by 3.2 ps at SS on `node_in_ready`
+  (from `ring_out_ready`), which the routed ECO's delay cells are for.
+- Top slew (`cqt_top:electrical`, the row of `signoff/pending`): 669 pins
+  over 320 ps at SS, worst 0.749 ns, and one capacitance pin (26.09 fF) in
+  `top-signoff-13`, without the routed ECO's buffers at the partitions'
+  slow input pins (636 pins, worst 0.891 ns, no capacitance pin in
+  `top-signoff-12` with them), on nets that run over 100 um down a
+  channel between the strip and the south margin. Six attempts missed (records `runs/top-full-8.rst`, `-9`,
   `-12`, `-15`, `-17` and `-18`). The last two gave the global router
   more of M7: M7 -1.0 (`top-full-17`) did not converge in the detailed
   route, and M7 -0.5 with half the M7 tracks beside the partitions
