@@ -55,6 +55,21 @@ export PLACE_DENSITY PLACE_VT
 # buffers had stood 250 um from their pins.
 PORT_BUFFERS_AT_PINS_cqt_port := 0
 PORT_BUFFERS_AT_PINS_cqt_top  := 1
+# Output registers held beside those buffers through global placement, by
+# port name pattern (flow/global_place.tcl), and with
+# OUTPUT_REGISTERS_ABOVE_BLOCKS 1 at the partition's north edge above their
+# pin instead. None are held: on the write-data outputs both ways cleared
+# the outputs' setup on placement estimates (all 1,028 registers beside
+# their pins: +449 ps or more; those of ll2 and ll3 above their partitions:
+# +302 ps or more, against -1.1 ps without) and passed the flat clock
+# estimate of the clock stage (77.6 and 86.8 ps at SS, 75.5 ps without),
+# but in the routing stage the global route put the partitions' clock
+# pins 34 and 46 ps later than without, and the balance's delay
+# buffers then overflowed it at the write-data buffers of P2 and P3, with
+# leaves up to 836 and 736 ps at SS (runs/top-full-21.rst).
+OUTPUT_REGISTERS_AT_PINS_cqt_port :=
+OUTPUT_REGISTERS_AT_PINS_cqt_top  :=
+OUTPUT_REGISTERS_ABOVE_BLOCKS := 0
 # The buffer of a south pin under a partition that the partition does not
 # drive (the write-data outputs) stands at the partition's north edge and
 # drives the pin over the partition on M7 (flow/global_place.tcl). Off: run

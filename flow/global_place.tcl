@@ -69,11 +69,108 @@ proc beyond_block_master {master} {
   }
   return $new
 }
+# Output registers at their pins (OUTPUT_REGISTERS_AT_PINS, port name
+# patterns): the register that drives a named output port through its port
+# buffer, and at most two inverters or buffers, is held beside the buffer,
+# two rows further from the edge, so that the long wire of such a path lies
+# on the register's input, with the whole cycle, and not between register
+# and pin, where the link layer takes 530 ps of the 1,176 ps. The
+# write-data output registers are the RTL's output registers at the port's
+# south edge. Left to the placer they stand by the write-data buffers'
+# logic, 190 to 445 um from their pins (ll2 and ll3 at 381 and 384 um on
+# average), and their wires run down the channels, which have no cell
+# rows; the worst of them then has no setup margin on placement estimates
+# and none after routing. flow/config.mk holds none at present, and says
+# why.
+proc output_register_at_pin {name} {
+  foreach pattern $::env(OUTPUT_REGISTERS_AT_PINS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc register_behind {buffer} {
+  set inst $buffer
+  for {set step 0} {$step < 3} {incr step} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^(DFF|SDF|ASYNC_DFF)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set inst $driver
+  }
+  return ""
+}
+proc partition_above {x y} {
+  set found ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] && $x < [$box xMax] && $y < [$box yMin] &&
+        ($found eq "" || [$box yMin] < [[$found getBBox] yMin])} {
+      set found $inst
+    }
+  }
+  return $found
+}
+proc hold_register_inward {register bterm x y height core} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  set gap [expr {2 * $height}]
+  set width [[$register getMaster] getWidth]
+  set reg_height [[$register getMaster] getHeight]
+  set above ""
+  if {$::env(OUTPUT_REGISTERS_ABOVE_BLOCKS)} {
+    set above [partition_above [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {$above ne ""} {
+    set y [expr {[[$above getBBox] yMax] + $gap}]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set y [expr {$y + $gap}]
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set x [expr {$x + $gap}]
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set x [expr {$x - $gap}]
+  } else {
+    set y [expr {$y - $gap}]
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $reg_height)}]
+  $register setLocation $x $y
+  $register setPlacementStatus FIRM
+}
 proc hold_port_buffers {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set held {}
   set beyond 0
+  set registers 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -107,8 +204,16 @@ proc hold_port_buffers {} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend held $inst
+    if {$block_above eq "" && [output_register_at_pin [$bterm getName]]} {
+      set register [register_behind $inst]
+      if {$register ne ""} {
+        hold_register_inward $register $bterm $x $y $height $core
+        lappend held $register
+        incr registers
+      }
+    }
   }
-  puts "Port buffers: [llength $held] held at their pins, $beyond of them beyond a partition"
+  puts "Port buffers: [expr {[llength $held] - $registers}] held at their pins, $beyond of them beyond a partition, $registers output registers held with them"
   return $held
 }
 set held_buffers {}

@@ -122,3 +122,10 @@ top-full-20 groute,cqt_top,global_route (after the clock balance on the global r
 top-full-20 droute,cqt_top,detailed_route (14791 s; 0 router violations),,,,,,0,9902.6,47.3,58577,top-full-20.rst
 top-full-20 eco,cqt_top,eco (swap ECO on the routed extraction: setup -90.9 -> -28.8 ps on one output; hold -17.8 -> -13.6 ps),-28.8,-28.8,,-13.6,,,9902.6,47.3,58577,top-full-20.rst
 top-full-20 vias-finish,cqt_top,final from the via stage (routed ECO and second swap ECO not run; top-signoff-13 SIGNOFF FAIL on slack with electrical open; clocks pass),-28.8,-28.8,,-13.6,,0,9902.6,47.3,58577,top-full-20.rst
+top-full-21 place,cqt_top,place (head's flow from an empty build; figures of top-full-19 and top-full-20),-26.2,-73.9,,,,,7594.7,45.8,40933,top-full-21.rst
+top-full-21a place,cqt_top,place (trial a: 1028 write-data output registers beside their pins; outputs +449.2 ps or more),-32.3,-233.9,,,,,7731.8,45.9,41381,top-full-21.rst
+top-full-21a cts,cqt_top,cts (trial a; flat clock estimate 77.6 ps SS / 62.2 ps FF),0.3,0.0,,9.5,,,9786.9,47.2,56472,top-full-21.rst
+top-full-21a groute,cqt_top,global_route balance (trial a; leaves to 836.1 ps at SS; setup after its repair, hold before its repair, which was stopped),10.5,,,-113.9,371,,,,,top-full-21.rst
+top-full-21b place,cqt_top,place (trial b: 514 ll2/ll3 output registers at their partitions' north edges; outputs +302.2 ps or more),-27.1,-187.1,,,,,7560.7,45.8,42695,top-full-21.rst
+top-full-21b cts,cqt_top,cts (trial b; flat clock estimate 86.8 ps SS / 61.1 ps FF),-2.4,-4.1,,9.0,,,9510.7,47.0,57606,top-full-21.rst
+top-full-21b groute,cqt_top,global_route balance (trial b; leaves to 736.1 ps at SS after round 2; stopped),,,,,198,,,,,top-full-21.rst
