@@ -863,7 +863,9 @@ finished from its via stage, ``top-signoff-13``), the flat skew is
 84.4 ps at SS and 61.2 ps at FF, ``core_clk`` insertion at most 529.0 ps
 and ``ring_clk`` insertion at most 552.7 ps at SS, and the sign-off's
 port-register skew check passes at every corner. The flow's own final
-of that run, after the routed ECO, is not built yet.
+of that flow, built from a clean checkout of commit ``993edf8``, misses
+setup at one write-data output by 40.8 ps, whose register stands 355 um
+from its pin (``runs/top-full-21.rst``).
 
 Hold closure
 ~~~~~~~~~~~~

@@ -20,9 +20,10 @@ passed``, setup +6.6 ps, hold +5.2 ps, 4,571.2 um2, the figures of
 Cause
 -----
 
-The top's placement of the head's flow, rebuilt at 4 threads, gives the
-figures of ``top-full-19`` and ``top-full-20`` exactly (40,933 cells,
-7,594.7 um2, setup -26.2 / -73.9 ps on placement estimates). On it each
+The top's placement of the head's flow, rebuilt at 4 threads and again
+at 12 with the option below off, gives the figures of ``top-full-19`` and
+``top-full-20`` exactly (40,933 cells, 7,594.7 um2, setup -26.2 /
+-73.9 ps on placement estimates). On it each
 write-data output port is driven by its output register (``wd_data`` of
 the write-data buffer, ``SDFHx1``) through an inverter, repeaters and the
 port buffer held at the pin. Register to pin, Manhattan distance, and the

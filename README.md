@@ -34,8 +34,8 @@ stages do what they did (`port-full-7`).
 The top of the head's flow, run `top-full-20` (record
 `runs/top-full-20.rst`, flow of commit `79e705f`, `make THREADS=12
 signoff` on the `build/` of `top-full-19`), has been built through its
-detailed route, swap ECO and via stage. Its routed ECO, second swap ECO
-and final stage have not run yet (about 2.5 hours). To read the routed
+detailed route, swap ECO and via stage; its routed ECO, second swap ECO
+and final stage were not run in that build. To read the routed
 clock tree at sign-off, the top was finished from the via stage (`make
 FINISH_FROM_cqt_top=vias build/cqt_top/final.odb`) and signed off as
 `top-signoff-13`, with the project's checks. The top figures below are of
@@ -44,7 +44,9 @@ buffers; the partition figures are of `port-full-7` (`port-signoff-8`,
 signoff 1.6d, the same figures as `port-signoff-6` and `-7`).
 
 - The partition `cqt_port` is **signed off**: `SIGNOFF PASS cqt_port: 29
-  passed` (`port-signoff-8`).
+  passed` (`port-signoff-8`; rebuilt from an empty `build/` in run
+  `top-full-21`, it signs off again with the same figures,
+  `port-signoff-9`).
 - The top `cqt_top` is **not signed off**. On the via-stage finish of
   `top-full-20` (`top-signoff-13`) the clocks check passes (16 of 16, port
   registers' skew within 58.8 ps at every corner), and so does the
@@ -53,8 +55,20 @@ signoff 1.6d, the same figures as `port-signoff-6` and `-7`).
   529.0 ps, `ring_clk` up to 552.7 ps. It fails on one output's setup at
   SS (`ll2_wd_data[104]`, -34.9 ps), with slew open (669 pins at SS,
   worst 0.749 ns) and one capacitance pin over (26.09 fF); flat timing
-  misses that output and one hold endpoint (-3.2 ps at SS). These are
-  what the routed ECO, which has not run on this layout, is there for.
+  misses that output and one hold endpoint (-3.2 ps at SS). The slew,
+  capacitance and hold misses are what the routed ECO, which has not run
+  on this layout, is there for; the output miss stays after it (next
+  item).
+- The flow's own final of the head's flow, built from a clean checkout
+  of commit `993edf8` with `make signoff`, fails the top's sign-off on
+  that output's setup (-40.8 ps) and on the record: its cell area,
+  9,910.6 um2, and setup slack lie outside 2% of `runs/signoff.csv`,
+  which holds `top-signoff-11`'s figures. Both are listed as open in
+  `signoff/pending` (`cqt_top:slack`, `cqt_top:record`). The cause of the
+  output miss, and two placements of the write-data output registers
+  that cleared it on placement estimates but broke the routing stage's
+  clock balance, are in `runs/top-full-21.rst`; the flow keeps the
+  placement of `top-full-20`.
 
 The table gives the specification's targets against what has been
 measured, with the run behind each figure (records in `runs/`). "Sign-off"
@@ -75,8 +89,10 @@ means the `signoff` command's own figure.
 | Partition IR drop | at most 1.0% (this level's share) | VSS 0.70%, VDD 0.68% | `port-signoff-6` |
 | Scan shift | every chain shifts | 25 of 25 chains through both levels on the final netlists, 5 of 5 on the partition alone; four-state check passes (69,814 checks) | `make scan-shift`, `make xcheck` on `port-full-7` and the via-stage finish of `top-full-20` |
 | Raw resets reach only the synchronizers | (constraints' reason) | passes on the final netlists, 20 synchronizer flops; 6 output ports reached on the synthesized netlists of `732b4f9` | `make reset-paths` on `top-signoff-13`, CI |
-| Top sign-off | SIGNOFF PASS | **FAIL** on slack (one output), electrical open, clocks pass; the DRC check's verdict is in the record | `top-signoff-13` |
-| Top setup, SS | slack >= 0 | -34.9 ps on one output (`ll2_wd_data[104]`; failed); TT +66.3 ps, FF +126.7 ps | `top-signoff-13` |
+| Top sign-off | SIGNOFF PASS | **FAIL** on slack (one output), electrical open, clocks pass; the DRC check had not reported when the run was stopped | `top-signoff-13` |
+| Top sign-off of the flow's own final | SIGNOFF PASS | **FAIL** on slack (one output, -40.8 ps) and record (cell area, setup slack) | clean build of `993edf8` |
+| Top setup, SS | slack >= 0 | -34.9 ps on one output (`ll2_wd_data[104]`; failed); TT +66.3 ps, FF +126.7 ps; -40.8 ps on the same output on the flow's own final of `993edf8` built from a clean checkout (failed) | `top-signoff-13`; clean build of `993edf8` |
+| Top record | within 2% of `runs/signoff.csv` | cell area 9,910.6 um2 against 9,604.6 recorded, setup -40.8 ps against +29.3 ps (open) | clean build of `993edf8` |
 | Top hold, FF | slack >= 0 | +5.0 ps (SS +9.3 ps, TT +8.2 ps) | `top-signoff-13` |
 | Top port registers' clock skew | at most 58.8 ps | within the limit at every corner (clocks check, 16 of 16) | `top-signoff-13` |
 | Top slew and capacitance | at most 320 ps, 23.04 fF | 669 pins over 320 ps at SS, worst 0.749 ns (open); 1 pin over 23.04 fF, `hold40450/Y` 26.09 fF (open) | `top-signoff-13` |
@@ -116,15 +132,33 @@ Closed on the head:
 
 Open:
 
-- The top's final of the head's flow: `top-full-20`'s routed ECO, second
-  swap ECO and final stage have not run (about 2.5 hours; `make
-  THREADS=12 signoff` resumes there on the saved via-stage database), so
-  the top has no sign-off of the flow's own final.
-- Top setup at SS on one output (`cqt_top:slack`, failed in
-  `top-signoff-13`): `ll2_wd_data[104]` at -34.9 ps (-32.1 ps flat), the
-  next output at +25.6 ps in the flow's reading; the swap ECO had no cell
-  left to swap on it. Flat hold misses by 3.2 ps at SS on `node_in_ready`
-  (from `ring_out_ready`), which the routed ECO's delay cells are for.
+- The top's final of the head's flow has no sign-off of its own on
+  record here: built from a clean checkout of `993edf8` with `make
+  signoff`, it fails slack on one output and the record (below). A whole
+  `make THREADS=12 signoff` from an empty `build/` takes about ten hours
+  by the stage times of `top-full-19` and `top-full-20` (partition 42
+  minutes, the top's routing stage 43 minutes, its detailed route 2 to 4
+  hours, the routed ECO's detailed route about 2 hours, sign-off and
+  checks about 1.5 hours).
+- Top setup at SS on one output (`cqt_top:slack` in `signoff/pending`):
+  `ll2_wd_data[104]` at -34.9 ps in `top-signoff-13` (-32.1 ps flat) and
+  -40.8 ps on the clean build's final; the swap ECO has no cell left to
+  swap on it. The write-data output registers of `ll2` and `ll3` stand
+  310 to 445 um from their pins, and the wire down the channels falls
+  within the link layer's 530 ps (`runs/top-full-21.rst`). Holding them
+  at their pins or at their partitions' north edges cleared the outputs
+  by 300 ps or more on placement estimates but put the clock 34 and 46 ps
+  later on the routing stage's global route, whose balance then
+  overflowed it (leaves up to 836 and 736 ps at SS); neither trial was
+  routed, and the flow's option for it is off. Flat hold misses by 3.2 ps
+  at SS on `node_in_ready` (from `ring_out_ready`) in `top-signoff-13`,
+  which the routed ECO's delay cells are for.
+- The top's record (`cqt_top:record` in `signoff/pending`): cell area
+  and setup slack lie outside 2% of `runs/signoff.csv`, which holds
+  `top-signoff-11`'s figures (9,604.6 um2, +29.3 ps); the clean build's
+  final has 9,910.6 um2 (the present clock tree's gate copies and delay
+  cells) and -40.8 ps. The file is renewed by a `--record` run on a top
+  that passes its other checks.
 - Top slew (`cqt_top:electrical`, the row of `signoff/pending`): 669 pins
   over 320 ps at SS, worst 0.749 ns, and one capacitance pin (26.09 fF) in
   `top-signoff-13`, without the routed ECO's buffers at the partitions'
