@@ -25,10 +25,8 @@ buffer_ports
 # 638 nets behind the slew misses at sign-off ran so, from the strip to
 # repeaters and port buffers in the south margin.
 set beyond_block_gap [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-proc block_above_pin {x y} {
-  if {!$::env(PORT_BUFFERS_BEYOND_BLOCKS)} {
-    return ""
-  }
+# The lowest partition wholly above the point (x, y), or ""
+proc partition_above {x y} {
   set found ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -41,6 +39,12 @@ proc block_above_pin {x y} {
     }
   }
   return $found
+}
+proc block_above_pin {x y} {
+  if {!$::env(PORT_BUFFERS_BEYOND_BLOCKS)} {
+    return ""
+  }
+  return [partition_above $x $y]
 }
 # A port of the partition itself (its link-layer requests, credits and taps)
 # keeps its buffer at the pin, right below the partition's own pin
@@ -124,20 +128,6 @@ proc register_behind {buffer} {
     set inst $driver
   }
   return ""
-}
-proc partition_above {x y} {
-  set found ""
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$x > [$box xMin] && $x < [$box xMax] && $y < [$box yMin] &&
-        ($found eq "" || [$box yMin] < [[$found getBBox] yMin])} {
-      set found $inst
-    }
-  }
-  return $found
 }
 proc hold_register_inward {register bterm x y height core} {
   set die [[ord::get_db_block] getDieArea]

@@ -128,6 +128,26 @@ between register and pin as for ``ll0`` and ``ll1``.
   its delay buffers brought 198 overflows, and round 2 read 554.5 to
   736.1 ps at SS and 311.3 to 453.4 ps at FF. The stage was stopped there.
 
+The head's flow without the option
+----------------------------------
+
+``make THREADS=12 signoff`` on the head, with the option's setting empty,
+rebuilt the top with ``top-full-20``'s figures: placement as above, clock
+stage 56,284 cells, 9,636.3 um2, setup -0.8 ps, hold +9.4 ps, hold
+buffers 5.5%, and in the routing stage the same first balance round
+(leaves 489.8 to 584.2 ps at SS, partitions 525.7 ps). Its first global
+route has a demand of 2,007,395 (trial a 2,024,267, trial b 2,199,719),
+and round 1's delay buffers add 21,714 to it with no overflow (trial a:
+74,892 and 259 overflows). So in trial a the total wire barely grew; the
+clock at the partitions came 34 ps later on the global route against
+6 ps later on placement estimates (clock stage: 487.1 ps against
+481.0 ps), and the balance, aiming 30 ps after the partitions and so
+34 ps higher, added 3.4 times the wire of the head's first round. The
+head's routing stage ended in 1,609 s with ``top-full-20``'s figures:
+58,577 cells, 9,902.6 um2, setup -0.6 ps and hold +7.0 ps on the global
+route, hold buffers 5.8%. Its detailed route was running when this
+record was written.
+
 Outcome
 -------
 
